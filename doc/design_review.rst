@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below names the failing case, its
+severity, the fix or the reason for none, and the bench run, proof or layout
+run that covers it. Bench runs are those of :doc:`verification`; sign-off
+checks are named as the sign-off command names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A lane muted while n < d held its accumulator behind a clock gate, so
+       an echo at d = 1,000 ran as the chirp delayed by 2,000, the gated
+       product left a DC offset and the first history word was never
+       prefetched.
+     - high
+     - Accumulator, delay count and prefetch step every cycle from seeding.
+       Only the table and multiply stages are gated while n < d, and the
+       contribution is zeroed after them. An idle lane is gated whole.
+     - run ``delays`` (d = 0, small, fractional, ``D_MAX``, compared
+       bit-exactly over whole chirps)
+   * - R2
+     - Registers behind a clock gate never saw the synchronous reset, so a
+       configuration value survived a core reset and stayed X after power-up.
+     - high
+     - The clock gate wrapper holds its gate open while the domain's reset is
+       asserted.
+     - runs ``reset_core`` (every register written, core reset, defaults
+       read), four-state reset simulation, gate simulation from random starts
+   * - R3
+     - A scenario reset alone cleared the command FIFO's write pointer while
+       the core read side ran, so the core saw phantom entries and ran an old
+       commit again. The mirror case sent stale response words.
+     - high
+     - Pointers are cleared only by the link handshake, while both ports are
+       closed (see R15).
+     - runs ``reset_scen``, ``reset_core``, ``reset_both``
+   * - R4
+     - Static drop at the top, fed at one point per bump, came to about 2.2%
+       at 1.3 W/mm², and 3.4% under a partition's SRAM column.
+     - high
+     - Drop split 0.5% in the partition and 2.0% at the top; each bump is a
+       16 um pad fed where the M9 straps under it lie.
+     - sign-off ``ir`` at each level with the workload's activity
+   * - R5
+     - A list write that followed a commit reached the partition while the
+       swap waited out the seed read, and landed in the list about to go live
+       or on the port that the seed unit was reading.
+     - medium
+     - The executor holds a partition's list writes and commits from its
+       commit until the partition's BUSY has risen and fallen.
+     - run ``lists`` (commit and write in each cycle of the seed window)
+   * - R6
+     - After a swap the shadow still held the list of two commits earlier, so
+       a second partial update reverted the first.
+     - medium
+     - After each swap the partition copies the new active bank into the new
+       shadow, with BUSY set until the copy ends.
+     - run ``lists`` (two successive partial updates)
+   * - R7
+     - The kit's SRAM models OR each write into the old word, so any run
+       longer than 2,048 cycles compared wrong residuals.
+     - medium
+     - Plain-write models of both macros, named in the sign-off
+       configuration.
+     - run ``workload`` (over 2,048 cycles) on RTL and both netlists
+   * - R8
+     - The first samples of a chirp met the old NCO, kicked the loop and gave
+       a garbage first history word.
+     - medium
+     - The first four samples are treated as missing, the NCO restarts from
+       the model advanced by four samples, and their residual is zero.
+     - run ``chirps`` (first history words of every chirp)
+   * - R9
+     - A sensor that alternates up and down chirps got a model 0.5 cycle per
+       sample off, so the residual step wrapped.
+     - medium
+     - Two chirps of estimates, selected by ``TRACK_CTRL.ALT``. A mean step
+       above 1/16 cycle per sample sets ``STEP_LIMIT``.
+     - run ``chirps`` (alternating chirps, and one beyond the step limit)
+   * - R10
+     - One-sample chirps every nine cycles outran seeding, mixed seeds of two
+       chirps and starved commits.
+     - medium
+     - ``CHIRP_MIN``, never below ``L_SEED``; a start inside it is ignored
+       and counted.
+     - run ``short``
+   * - R11
+     - The FIFO words cross clocks but only the pointers were bounded; timed
+       as synchronous they failed by about 200 ps.
+     - medium
+     - The words are qualified crossings, bounded by one ``core_clk`` period
+       with hold cut.
+     - sign-off ``crossings``, ``constrained`` and ``slack`` at the top
+   * - R12
+     - No reset cleared the list SRAMs, so unwritten entries with their valid
+       bit set became false echoes, and old targets returned after a core
+       reset.
+     - high
+     - After every reset the partition writes zero to both banks with BUSY
+       set; seeding finds no target and the executor holds list writes and
+       commits meanwhile.
+     - run ``lists`` (one entry written after reset, no other echo), bench
+       SRAM models that start random in gate simulation
+   * - R13
+     - After reset f0 and k are zero; a tone at 45 MHz turns half a cycle over
+       the loop delay, so the unlocked loop pushes the NCO away and never
+       locks.
+     - high
+     - ACQUIRE measures the frequency error as the phase detector's
+       sample-to-sample difference over 16 pairs, presets the frequency and
+       then closes the loop. ``LOCKED`` is a status bit.
+     - run ``chirps`` (45 MHz after reset, LOCKED read back)
+   * - R14
+     - Partitions were not told when a chirp ends, so echoes ran on through
+       the gap, and forever when the sensor stopped.
+     - high
+     - The chirp length is broadcast when the gap reaches ``GAP_MIN``
+       (at most 32), and each lane mutes once n - d reaches it.
+     - run ``short`` (echo muting at the chirp end)
+   * - R15
+     - Overlapping resets could clear one FIFO pointer and not the other, so
+       the core read eleven stale entries.
+     - high
+     - The core side leads a handshake in which both sides clear their
+       pointers only while both ports are closed, whatever the overlap.
+     - run ``reset_both`` (every offset of the two resets)
+   * - R16
+     - After a scenario reset the host received the response to a read sent
+       before it, and every later response was one behind.
+     - medium
+     - The core executes the older commands, discards their responses and
+       only then completes the handshake; ``scen_rx_ready`` stays low.
+     - run ``reset_scen``
+   * - R17
+     - A core reset cut off a response packet that the host was receiving, so
+       the host misread the next response.
+     - medium
+     - An offered word stays until accepted, and a started packet ends with
+       the abort word and last.
+     - run ``reset_core`` (core reset with ``scen_tx_ready`` held low mid
+       packet)

@@ -1,0 +1,74 @@
+Verification
+============
+
+The reference model (``model/esu_model.py``) is bit-exact at the beam outputs
+and in the link responses. It writes each bench run's stimulus and expected
+outputs to ``tests/cases/NAME/``, and the self-checking testbench
+(``tb/esu_tb.sv``) replays them on the RTL and compares ``beam_out`` with the
+expectation in every cycle that is marked for checking. The bench also checks
+the link protocol and the reset behaviour of :doc:`interface` on its own.
+
+Case files
+----------
+
+Both clocks start low at time 0, with their first rising edge at half a
+period: ``core_clk`` at the period that ``+period_ns`` gives (1.111 ns) and
+``scen_clk`` at 3.2 ns. All files are read with ``$readmemh``, one value per line, cycle 0 first. Core
+cycle k is the k-th rising edge of ``core_clk`` after the bench starts the
+clock. The bench applies stimulus line k after edge k, so the design registers
+it at edge k+1 ("in cycle k" in :doc:`specification`).
+
+``meta.hex``
+   Line 0: number of core cycles. Line 1: number of link words. Line 2:
+   number of response words. Line 3: flags, bit 0 set when
+   ``expect_alt.hex`` exists.
+
+``stim.hex`` (7 digits)
+   [26] ``scen_rst_n``, [25] ``core_rst_n``, [24] ``ref_valid``, [23:12]
+   ``ref_i``, [11:0] ``ref_q``.
+
+``expect.hex`` (58 digits)
+   [231:228] segment, [224] check, [223:0] expected ``beam_out`` in that
+   cycle. Cycles with check 0 are not compared (reset windows, the start of
+   a run). Segment 0 must match ``expect.hex``. A cycle of segment k > 0 may
+   match either ``expect.hex`` or ``expect_alt.hex``, but every cycle of one
+   segment must match the same file. This covers a commit whose effect may
+   fall on either of two chirps.
+
+``link.hex`` (16 digits)
+   [63:56] flags: bit 0 last, bit 1 first word of a packet, bit 2 send this
+   packet only when every earlier response has arrived. [55:32] the earliest
+   core cycle at which the packet may start. [31:0] the word. The bench sends
+   words in order with ``scen_rx_valid`` and holds them until accepted.
+
+``resp.hex`` (9 digits)
+   [32] last, [31:0] the expected response word, in order.
+
+Runs
+----
+
+Each run is a plusargs entry of ``design.json``, ``+test=NAME`` with optional
+``+seed=N`` (random back-pressure on ``scen_tx_ready`` and random link gaps).
+The run ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog fails a run that
+exceeds its cycle count by 20,000 cycles.
+
+============= ==============================================================
+run           purpose
+============= ==============================================================
+workload      every lane of every beam active over several chirps; prints
+              ``FIGURE beam_msps`` and ``FIGURE active_targets``
+delays        targets at d = 0, small, fractional and ``D_MAX`` (R1)
+chirps        first samples, alternating up and down chirps with ALT, the
+              step limit (R8, R9); acquisition from 45 MHz after reset
+short         chirps shorter than ``CHIRP_MIN``, a start during seeding (R10),
+              chirp end muting (echoes end with the chirp)
+lists         commit and write in each cycle of the seed window, two
+              successive partial updates, cleared lists after reset (R5, R6)
+link          malformed and unknown packets, back-pressure both ways,
+              configuration write and read of every register
+reset_core    core reset alone in mid-traffic at its minimum length, a
+              response cut off, defaults after reset, first access after
+reset_scen    scenario reset alone in mid-traffic, no stale response
+reset_both    both resets overlapping at every offset of a transfer
+saturation    saturation and gain
+============= ==============================================================
