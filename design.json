@@ -1,0 +1,111 @@
+{
+  "top": "esu",
+  "files": [
+    "rtl/esu_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sine_rom.sv",
+    "rtl/sine_cosine.sv",
+    "rtl/target_list.sv",
+    "rtl/seed_multiplier.sv",
+    "rtl/seed_unit.sv",
+    "rtl/history.sv",
+    "rtl/beam_lane.sv",
+    "rtl/beam_sum.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/config_register.sv",
+    "rtl/atan_rom.sv",
+    "rtl/ref_capture.sv",
+    "rtl/complex_multiply.sv",
+    "rtl/phase_detector.sv",
+    "rtl/loop_filter.sv",
+    "rtl/tracker_nco.sv",
+    "rtl/chirp_estimator.sv",
+    "rtl/residual_unit.sv",
+    "rtl/chirp_tracker.sv",
+    "rtl/async_fifo.sv",
+    "rtl/link_receiver.sv",
+    "rtl/link_transmitter.sv",
+    "rtl/link_core_control.sv",
+    "rtl/link_scen_control.sv",
+    "rtl/command_executor.sv",
+    "rtl/broadcast_stage.sv",
+    "rtl/output_stage.sv",
+    "rtl/esu_beam.sv",
+    "rtl/esu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "scen_clk",
+      "period_ns": 3.2,
+      "target_ns": 3.2
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "scen_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "esu_tb",
+    "files": [
+      "tb/esu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=delays",
+      "+test=chirps",
+      "+test=short",
+      "+test=lists",
+      "+test=link",
+      "+test=reset_core",
+      "+test=reset_scen",
+      "+test=reset_both",
+      "+test=saturation"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/esu_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "esu_beam"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/esu/config.mk",
+    "sdc": [
+      "constraints/esu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beam_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Parallel/Serial ALU Interconnecting System for Numerical Integration (Brno University of Technology bachelor's thesis, 2015), chapter on the Taylor series method"
+    ]
+  }
+}

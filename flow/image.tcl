@@ -1,0 +1,11 @@
+foreach lef [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# cells and macros, without the supply grid
+set options {}
+foreach control {Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7 Layers/V5 Layers/V6} {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution 0.1 {*}$options $::env(IMAGE_FILE)

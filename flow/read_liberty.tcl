@@ -1,0 +1,3 @@
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
