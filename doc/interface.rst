@@ -105,7 +105,7 @@ address  name         fields                             reset
 0x00     GAP_MIN      [5:0], written values clamp to      8
                       8 to 32
 0x01     CHIRP_MIN    [15:0], values below 64 store 64   256
-0x02     LOOP_GAIN    GP [3:0], GF [12:8], GK [20:16]    GP 5, GF 11, GK 18
+0x02     LOOP_GAIN    GP [3:0], GF [12:8], GK [20:16]    GP 4, GF 10, GK 18
 0x03     TRACK_CTRL   ALT [0]                            0
 0x04     BEAM_ENABLE  [7:0], one bit per beam            0
 0x05     OUTPUT_GAIN  [2:0], every beam                  0

@@ -1,7 +1,7 @@
 package esu_pkg;
 
   // sizes
-  localparam int TARGETS = 4;
+  localparam int TARGETS = 5;
   localparam int BEAMS = 8;
   localparam int SCAN_CHAINS = 4;
 
@@ -20,8 +20,8 @@ package esu_pkg;
   // register reset values
   localparam logic [5:0] GAP_MIN_RESET = 6'd8;
   localparam logic [15:0] CHIRP_MIN_RESET = 16'd256;
-  localparam logic [3:0] GP_RESET = 4'd5;
-  localparam logic [4:0] GF_RESET = 5'd11;
+  localparam logic [3:0] GP_RESET = 4'd4;
+  localparam logic [4:0] GF_RESET = 5'd10;
   localparam logic [4:0] GK_RESET = 5'd18;
 
   // lock detector
