@@ -163,7 +163,10 @@ Copy after a swap
 
 Configuration write against read
    Commands execute in arrival order, so a read that follows a write returns
-   the written value, and one that precedes it the old value.
+   the written value, and one that precedes it the old value. This holds for
+   CLEAR as well. The executor takes the next command only once the cleared
+   bits and counts have reached the status registers, so a STATUS_READ that
+   follows a CLEAR returns them cleared unless a new event has set them again.
 
 Chirp start against register writes
    Tracker registers (GAP_MIN, CHIRP_MIN, LOOP_GAIN, TRACK_CTRL) act from the

@@ -637,7 +637,7 @@ BUSY_HIGH = 330
 RESET_TAIL = 4
 CHECK_AFTER_RESET = 24
 STATUS_MARGIN = 16
-CLEAR_SETTLE = 64
+CLEAR_HOLD = 8
 SEED_MARGIN = 24
 
 
@@ -667,6 +667,7 @@ def schedule(packets, resets):
     windows = []
     low_end = high_end = 0.0
     previous_low = previous_high = -1.0
+    previous_clear = False
     response_high = 0.0
     pending = {}
     for index, packet in enumerate(packets):
@@ -701,7 +702,7 @@ def schedule(packets, resets):
                 low = max(low, hold[0])
                 high = max(high, hold[1])
         low = max(low, previous_low + 1)
-        high = max(high, previous_high + 1)
+        high = max(high, previous_high + (CLEAR_HOLD if previous_clear else 1))
         if not request["error"] and request["opcode"] == OP_COMMIT:
             pending[request["beam"]] = (low + BUSY_LOW, high + BUSY_HIGH)
         responses = 2 if request["opcode"] in (OP_CONFIG_READ, OP_STATUS_READ) and not request["error"] else 1
@@ -711,6 +712,7 @@ def schedule(packets, resets):
         low_end = low_start + count * WORD
         high_end = high_start + count * WORD * SLOW + SEND_GAP
         previous_low, previous_high = low, high
+        previous_clear = not request["error"] and request["opcode"] == OP_CONFIG_WRITE and request["address"] == 0x10
     return windows
 
 
@@ -1006,10 +1008,6 @@ def sticky_value(event_cycles, job, clear_name, margin):
     unsure = [c for c in event_cycles
               if clear_low - margin <= c <= clear_high + margin or job["low"] - margin <= c <= job["high"] + margin]
 
-    # a clear reaches the sticky bits some cycles after it executes, so a read
-    # that follows it closely may still see bits set before it
-    if job["low"] <= clear_high + CLEAR_SETTLE and any(job["epoch"] <= c <= clear_high for c in event_cycles):
-        unsure.append(clear_high)
     return len(after), len(unsure)
 
 

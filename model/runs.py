@@ -122,8 +122,8 @@ def run_chirps():
 
 def run_short():
     case = opening("short", 8000, "Chirp starts closer than CHIRP_MIN and starts during seeding, ignored and counted, "
-                   "echoes cut at the chirp end and at the next start, GAP_MIN and CHIRP_MIN changes, and a "
-                   "one-sample chirp.", 14)
+                   "echoes cut at the chirp end and at the next start, IGNORED_COUNT read right after its clear, "
+                   "GAP_MIN and CHIRP_MIN changes, and a one-sample chirp.", 14)
     case.chirp(40, 500, **SWEEP)
     lists = {beam: bin_entries(case, 0, TARGETS, [0, 16 * 3, 16 * 20 + 5, 16 * 50 + beam], amp=(600, 1000))
              for beam in range(4)}
@@ -160,9 +160,13 @@ def run_short():
     case.chirp(k, 300, **SWEEP)
     t = k + 500
     case.status_read(IGNORED_COUNT, t, wait=True)
+    # a second commit holds the queue, so the clear and the read leave it back to back
+    case.commit(0, t)
+    case.commit(0, t)
     case.config_write(CLEAR, 4, t)
+    case.status_read(IGNORED_COUNT, t)
     case.status_read(IGNORED_COUNT, t + 200, wait=True)
-    t += 300
+    t += 500
 
     # GAP_MIN 20 keeps gaps of 12 and 19 inside one chirp
     case.config_write(GAP_MIN, 20, t)
@@ -193,7 +197,7 @@ def run_short():
 
 def run_saturation():
     case = opening("saturation", 5500, "Output gain 0, 2 and 7 with lanes summing beyond full scale, rounding of "
-                   "small amplitudes, SATURATED set, read and cleared.", 15)
+                   "small amplitudes, SATURATED set, read, cleared and read at once after the clear.", 15)
     case.chirp(40, 500, **SWEEP)
     def same(delay, amp, phase=0):
         return entry(delay, 0, phase, amp)
@@ -216,6 +220,7 @@ def run_saturation():
         later = t + 700
         case.status_read(BEAM_STATUS, later, wait=True)
         case.config_write(CLEAR, 8, later)
+        case.status_read(BEAM_STATUS, later)
         case.status_read(BEAM_STATUS, later + 250, wait=True)
         case.config_write(OUTPUT_GAIN, {0: 2, 2: 7, 7: 0}[gain], later)
         case.config_read(OUTPUT_GAIN, later)

@@ -135,7 +135,7 @@ class SeedUnit(unittest.TestCase):
             state.write(address, word)
         state.swap()
         targets, overflow = state.seed()
-        self.assertEqual([t["delay"] for t in targets], [10, 30, esu.D_MAX, 40][:esu.TARGETS])
+        self.assertEqual([t["delay"] for t in targets], [10, 30, esu.D_MAX, 40, 50, 60][:esu.TARGETS])
         self.assertTrue(overflow)
 
 
@@ -178,7 +178,27 @@ class Link(unittest.TestCase):
             scenario.config_read(address, 100)
         result = esu.simulate(scenario)
         values = [word for last, word in result["responses"] if last]
-        self.assertEqual(values, [8, 256, 5 | (11 << 8) | (18 << 16), 0, 0, 0, 0, 0, 0, 0])
+        gains = esu.CONFIG_RESET["gp"] | (esu.CONFIG_RESET["gf"] << 8) | (esu.CONFIG_RESET["gk"] << 16)
+        self.assertEqual(values, [8, 256, gains, 0, 0, 0, 0, 0, 0, 0])
+
+    def test_read_after_clear(self):
+        scenario = Scenario("clear", 3000, "", 2)
+        scenario.reset(0, core=16, scen=16)
+        scenario.chirp(40, 300, 45e6, 10e6, 0.3e6)
+        scenario.list_write(0, 0, entry(0, 0, 0, 4095), 100)
+        scenario.list_write(0, 1, entry(0, 0, 0, 4095), 100)
+        scenario.commit(0, 100)
+        scenario.config_write(0x04, 0x01, 100)
+        scenario.config_write(0x05, 7, 100)
+        scenario.chirp(1000, 500, 45e6, 10e6, 0.3e6)
+        scenario.status_read(0x01, 1900, wait=True)
+        scenario.config_write(0x10, 8, 1900)
+        scenario.status_read(0x01, 1900)
+        result = esu.simulate(scenario)
+        self.assertEqual(result["violations"], [])
+        words = [word for last, word in result["responses"]]
+        reads = [words[i + 1] for i in range(len(words) - 1) if words[i] >> 24 == 0x85]
+        self.assertEqual(reads, [0b1010, 0b1000])
 
 
 class Tracker(unittest.TestCase):

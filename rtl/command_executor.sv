@@ -122,6 +122,11 @@ module command_executor
   logic [7:0] commit_wait_fall;
   logic [7:0] beam_held;
 
+  // clear settling
+  logic clear_issued;
+  logic clear_done;
+  logic [2:0] settle;
+
   // registers
   logic [15:0] error_count;
   logic [7:0] beam_enable;
@@ -133,7 +138,7 @@ module command_executor
   logic [15:0] chirp_min_clamped;
 
   // command flow
-  assign take = take_enable && !command_empty && (phase == EMPTY || done);
+  assign take = take_enable && !command_empty && (phase == EMPTY || done) && settle == 3'd0 && !clear_done;
   assign command_read = take;
   assign idle = phase == EMPTY;
 
@@ -394,6 +399,28 @@ module command_executor
       end else if (commit_wait_fall[b] && !busy[b]) begin
         commit_wait_fall[b] <= 1'b0;
       end
+    end
+  end
+
+  // clear settling
+  // A status read decodes its value in the cycle after it is taken, so the
+  // command after a CLEAR is held until the cleared bits are visible there.
+  // The partition word reaches beam_status_seen six cycles after it is issued
+  // (bus register, two broadcast stages, partition input and status
+  // registers, status copy), and the tracker clears two cycles after done.
+  // Both counts carry one cycle of margin.
+  assign clear_issued = link_word_issued && config_write && write_clear;
+  assign clear_done = done && config_write && write_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 3'd0;
+    end else if (clear_issued) begin
+      settle <= 3'd5;
+    end else if (clear_done && settle < 3'd2) begin
+      settle <= 3'd1;
+    end else if (settle != 3'd0) begin
+      settle <= settle - 3'd1;
     end
   end
 
