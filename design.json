@@ -81,7 +81,9 @@
       "+test=reset_core",
       "+test=reset_scen",
       "+test=reset_both",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=reset_core +seed=36",
+      "+test=link +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

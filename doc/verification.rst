@@ -44,6 +44,14 @@ it at edge k+1 ("in cycle k" in :doc:`specification`).
 ``resp.hex`` (9 digits)
    [32] last, [31:0] the expected response word, in order.
 
+The bench's host ignores ``core_rst_n``, as a real host cannot see it. It
+keeps offering the words of a request that a core reset cut and finishes the
+packet once ``scen_rx_ready`` returns; such a packet, and one whose header was
+taken after the core reset began, must never be answered. After a scenario
+reset, its own, the host abandons the packet it was sending. Line 4 of
+``meta.hex`` gives the most lanes producing an echo at once over all beams,
+which the workload run prints as ``FIGURE active_targets``.
+
 Runs
 ----
 

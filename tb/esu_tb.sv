@@ -29,7 +29,8 @@ module esu_tb;
   typedef enum logic [1:0] {
     LIVE,
     CUT_BY_CORE,
-    CUT_BY_SCEN
+    CUT_BY_SCEN,
+    DROPPED
   } request_state_t;
 
   typedef struct packed {
@@ -380,11 +381,10 @@ module esu_tb;
   logic        ready_error_reported = 1'b0;
   logic        valid_error_reported = 1'b0;
 
-  logic        link_hold = 1'b0;
   logic        rx_valid_q = 1'b0;
   logic        tx_ready_q = 1'b0;
 
-  assign scen_rx_valid = rx_valid_q & scen_rst_n & core_rst_n & ~link_hold;
+  assign scen_rx_valid = rx_valid_q & scen_rst_n;
   assign scen_tx_ready = tx_ready_q & scen_rst_n;
 
   logic        offer_valid = 1'b0;
@@ -397,7 +397,8 @@ module esu_tb;
 
   request_t    pending [$];
   int unsigned requests_sent = 0;
-  int unsigned packets_cut = 0;
+  int unsigned packets_abandoned = 0;
+  int unsigned packets_dropped = 0;
 
   logic           tx_waiting = 1'b0;
   int unsigned    tx_offer_epoch = 0;
@@ -455,21 +456,17 @@ module esu_tb;
     return tx_offer_epoch < epoch || (tx_offer_epoch == epoch && tx_offer_edge < GRACE_EDGES);
   endfunction
 
-  task automatic cut_rx_packet();
+  task automatic scen_reset_event();
+    foreach (pending[i])
+      pending[i].state = CUT_BY_SCEN;
     if (rx_mid_packet) begin
       offer_valid = 1'b0;
       while (word_index < link_words && !link[word_index][57])
         word_index++;
       rx_mid_packet = 1'b0;
-      packets_cut++;
+      packets_abandoned++;
     end
     gap_left = 0;
-  endtask
-
-  task automatic scen_reset_event();
-    foreach (pending[i])
-      pending[i].state = CUT_BY_SCEN;
-    cut_rx_packet();
     tx_mid_packet = 1'b0;
     tx_waiting = 1'b0;
     ready_error_reported = 1'b0;
@@ -487,8 +484,16 @@ module esu_tb;
       tx_packet_state = CUT_BY_CORE;
       tx_packet_epoch = core_starts_seen;
     end
-    cut_rx_packet();
     ready_error_reported = 1'b0;
+  endtask
+
+  // The host is not reset by a core reset, so it finishes a packet that the
+  // closed link cut. The receiver drops the rest of it without a response.
+  task automatic drop_rx_packet();
+    if (rx_mid_packet && pending.size() > 0 && pending[pending.size()-1].number == requests_sent - 1) begin
+      pending[pending.size()-1].state = DROPPED;
+      packets_dropped++;
+    end
   endtask
 
   // request accepted by the design
@@ -505,7 +510,9 @@ module esu_tb;
       request.beam = word[23:16];
       request.tag = word[15:8];
       request.address = word[7:0];
-      request.state = LIVE;
+      // a header taken while a core reset closes the link may be discarded
+      request.state = close_pending ? CUT_BY_CORE : LIVE;
+      request.epoch = core_starts_seen;
       pending.push_back(request);
       requests_sent++;
     end
@@ -586,6 +593,9 @@ module esu_tb;
 
     if (request.state == CUT_BY_SCEN)
       report_error($sformatf("response %08h to tag %02h, a request sent before the last scenario reset", word, request.tag));
+    if (request.state == DROPPED)
+      report_error($sformatf("response %08h to tag %02h, a request packet cut by a core reset and finished after it", word,
+                             request.tag));
     if (request.state == CUT_BY_CORE && !offered_early(request.epoch))
       report_error($sformatf("response %08h to tag %02h, a request from before a core reset, was offered after the reset reached the link",
                              word, request.tag));
@@ -648,7 +658,6 @@ module esu_tb;
   // link, on scen_clk
 
   always @(posedge scen_clk) begin
-    logic        hold;
     logic [63:0] word;
     logic        allowed;
 
@@ -688,7 +697,11 @@ module esu_tb;
     else if (core_release_edges < 32'hFFFF)
       core_release_edges++;
     core_must_close = core_reached && (close_edges == CLOSE_EDGES || (close_edges > CLOSE_EDGES && core_release_edges <= REOPEN_EDGES));
-    if (close_pending && ((core_reached && close_edges >= CLOSE_EDGES) || (!core_reached && core_rst_n)))
+    if (close_pending && core_reached && close_edges >= CLOSE_EDGES) begin
+      close_pending = 1'b0;
+      drop_rx_packet();
+    end
+    if (close_pending && !core_reached && core_rst_n)
       close_pending = 1'b0;
 
     if (!link_started && scen_reset_seen && core_reached_seen > 0 && scen_rst_n && core_rst_n)
@@ -719,8 +732,7 @@ module esu_tb;
     tx_waiting = scen_tx_valid && !scen_tx_ready;
 
     // next request word
-    hold = !scen_rst_n || !core_rst_n || close_pending;
-    if (!offer_valid && link_started && !hold && word_index < link_words) begin
+    if (!offer_valid && link_started && scen_rst_n && word_index < link_words) begin
       word = link[word_index];
       allowed = 1'b1;
       if (word[57] && core_cycle <= word[55:32])
@@ -741,12 +753,11 @@ module esu_tb;
     rx_valid_q <= offer_valid;
     scen_rx_data <= offer_data;
     scen_rx_last <= offer_last;
-    link_hold <= close_pending;
     tx_ready_q <= link_started && draw_tx_ready();
   end
 
-  // offered words stay until accepted, except where a reset withdraws a request word
-  assert property (@(posedge scen_clk) disable iff (!scen_rst_n || !core_rst_n || link_hold || !link_started)
+  // offered words stay until accepted, except in a scenario reset
+  assert property (@(posedge scen_clk) disable iff (!scen_rst_n || !link_started)
                    scen_rx_valid && !scen_rx_ready |=> scen_rx_valid && $stable(scen_rx_data) && $stable(scen_rx_last))
   else
     report_error("the bench withdrew or changed a request word before it was accepted");
@@ -821,8 +832,9 @@ module esu_tb;
       $display("ERROR: response packet to tag %02h never ended with last", tx_packet_tag);
     end
 
-    $display("bench: %0d cycles, %0d checked, %0d requests, %0d responses, %0d aborted, %0d request packets cut by a reset, %0d errors",
-             core_cycle, checked_cycles, requests_sent, responses, aborts, packets_cut, errors);
+    $display("bench: %0d cycles, %0d checked, %0d requests, %0d responses, %0d aborted, %0d request packets %s, %0d errors", core_cycle,
+             checked_cycles, requests_sent, responses, aborts, packets_abandoned + packets_dropped,
+             $sformatf("cut (%0d by a scenario reset, %0d by a core reset)", packets_abandoned, packets_dropped), errors);
     $display("FIGURE cycles %0d", core_cycle);
     if (test_name == "workload") begin
       lowest = -1.0;
