@@ -12,7 +12,10 @@ if {$mode ni {func shift}} {
   error "esu.sdc: unknown mode $mode"
 }
 
-# clocks, asynchronous to each other in both modes
+# clocks
+# The two clocks are asynchronous in both modes but get no clock groups, so
+# that each crossing below keeps its bound and any other path between them
+# shows up as a failing synchronous path.
 if {$mode eq "shift"} {
   set core_period 10000
   set scen_period 10000
@@ -34,36 +37,37 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the SRAMs have a typical view only, so they take twice the derate
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
-
 # scan enable
 if {$mode eq "func"} {
-  # held low in functional mode and timed as an input in shift
+  # held low in functional mode, and timed as an input in shift
   set_case_analysis 0 [get_ports scan_en]
 }
 
 # port loads and drivers
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# timing models are written without the driver, which they would otherwise
+# count into every arc from an input
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set scen_outside [at_mean_arrival scen_clk]
+set half_core [expr {0.5 * $core_period}]
 
 # reference input, west edge
 set reference [get_ports {ref_valid ref_i[*] ref_q[*]}]
-set_input_delay {*}$core_outside -max [expr {$mode eq "shift" ? 0.5 * $core_period : 722}] $reference
+set_input_delay {*}$core_outside -max [expr {$mode eq "shift" ? $half_core : 722}] $reference
 set_input_delay {*}$core_outside -min 0 $reference
 
 # beam outputs, east edge
 set beam [get_ports {beam_out[*]}]
-set_output_delay {*}$core_outside -max [expr {$mode eq "shift" ? 0.5 * $core_period : 500}] $beam
+set_output_delay {*}$core_outside -max [expr {$mode eq "shift" ? $half_core : 500}] $beam
 set_output_delay {*}$core_outside -min 0 $beam
 
-# scenario link
+# scenario link, west edge
 set link_inputs [get_ports {scen_rx_valid scen_rx_data[*] scen_rx_last scen_tx_ready}]
 set link_outputs [get_ports {scen_rx_ready scen_tx_valid scen_tx_data[*] scen_tx_last}]
 set link_delay [expr {$mode eq "shift" ? 0.5 * $scen_period : 1440}]
@@ -72,37 +76,81 @@ set_input_delay {*}$scen_outside -min 0 $link_inputs
 set_output_delay {*}$scen_outside -max $link_delay $link_outputs
 set_output_delay {*}$scen_outside -min 0 $link_outputs
 
-# scan ports, half the period in either mode
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $scan_inputs
+# scan ports, half the period of their chain's clock in either mode
+# The last chain holds the scen_clk flops and the others the core_clk flops,
+# so scan_in[3] and scan_out[3] are timed against scen_clk.
+set half_scen [expr {0.5 * $scen_period}]
+set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$core_outside -max $half_core $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $scan_outputs
+set_output_delay {*}$core_outside -max $half_core $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_input_delay {*}$scen_outside -max $half_scen [get_ports {scan_in[3]}]
+set_input_delay {*}$scen_outside -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$scen_outside -max $half_scen [get_ports {scan_out[3]}]
+set_output_delay {*}$scen_outside -min 0 [get_ports {scan_out[3]}]
 
 # resets
-# Both reset inputs are asynchronous and enter through a two-stage reset
-# synchronizer of their own domain, so their paths are bounded by one core_clk
-# period and have no hold check.
+# Each reset input is asynchronous and reaches only the first stage of a
+# reset synchronizer of its own domain. Its path is bounded by one core_clk
+# period and has no hold check.
 set resets [get_ports {core_rst_n scen_rst_n}]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$scen_outside 0 [get_ports scen_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# clock domain crossings
-# The Gray pointers and the link handshake's request and acknowledge reach
-# the first stage of a synchronizer in the other domain. Each is bounded by one
-# core_clk period, and hold is not checked across the asynchronous clocks.
-set synchronizer_inputs [get_pins {*pointer_sync.stage1*/D *handshake_sync.stage1*/D *request_sync.stage1*/D}]
-set_max_delay $core_period -ignore_clock_latency -to $synchronizer_inputs
-set_false_path -hold -to $synchronizer_inputs
+# crossings from scen_clk to core_clk
+set core_clock [get_clocks core_clk]
+set scen_clock [get_clocks scen_clk]
 
-# The FIFO words are read only once the synchronized pointer shows them
-# written, so they are stable when sampled. They carry the same bound.
+# The command FIFO's Gray write pointer reaches a two-stage synchronizer, and
+# only one of its bits changes per step. Bounded by one core_clk period, so
+# that the reader sees a word no later than the pointer's new value.
+set command_write_pointer [get_cells {u_command_fifo.write_gray*}]
+set_max_delay $core_period -ignore_clock_latency -from $command_write_pointer -to $core_clock
+set_false_path -hold -from $command_write_pointer -to $core_clock
+
+# The command words are read only once the synchronized write pointer shows
+# them written, so they are stable whenever the core samples them. Bounded by
+# the same period as the pointer that qualifies them.
 set command_words [get_cells {u_command_fifo.words*}]
-set_max_delay $core_period -ignore_clock_latency -from $command_words -to [get_clocks core_clk]
-set_false_path -hold -from $command_words -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $command_words -to $core_clock
+set_false_path -hold -from $command_words -to $core_clock
+
+# The response FIFO's Gray read pointer returns to the core's synchronizer.
+set response_read_pointer [get_cells {u_response_fifo.read_gray*}]
+set_max_delay $core_period -ignore_clock_latency -from $response_read_pointer -to $core_clock
+set_false_path -hold -from $response_read_pointer -to $core_clock
+
+# The scenario side's request and acknowledge are four-phase levels, each
+# held until the core side has answered through its synchronizer.
+set scen_handshake [get_cells {u_link_scen_control.scen_request* u_link_scen_control.scen_acknowledge*}]
+set_max_delay $core_period -ignore_clock_latency -from $scen_handshake -to $core_clock
+set_false_path -hold -from $scen_handshake -to $core_clock
+
+# crossings from core_clk to scen_clk
+
+# The command FIFO's Gray read pointer returns to the writer's synchronizer.
+set command_read_pointer [get_cells {u_command_fifo.read_gray*}]
+set_max_delay $core_period -ignore_clock_latency -from $command_read_pointer -to $scen_clock
+set_false_path -hold -from $command_read_pointer -to $scen_clock
+
+# The response FIFO's Gray write pointer reaches the transmitter's
+# synchronizer, one bit changing per step.
+set response_write_pointer [get_cells {u_response_fifo.write_gray*}]
+set_max_delay $core_period -ignore_clock_latency -from $response_write_pointer -to $scen_clock
+set_false_path -hold -from $response_write_pointer -to $scen_clock
+
+# The response words are read only behind the synchronized write pointer, as
+# the command words are.
 set response_words [get_cells {u_response_fifo.words*}]
-set_max_delay $core_period -ignore_clock_latency -from $response_words -to [get_clocks scen_clk]
-set_false_path -hold -from $response_words -to [get_clocks scen_clk]
+set_max_delay $core_period -ignore_clock_latency -from $response_words -to $scen_clock
+set_false_path -hold -from $response_words -to $scen_clock
+
+# The core side's request is a level, held until the scenario side has
+# answered through its synchronizer.
+set core_handshake [get_cells {u_link_core_control.core_request*}]
+set_max_delay $core_period -ignore_clock_latency -from $core_handshake -to $scen_clock
+set_false_path -hold -from $core_handshake -to $scen_clock
