@@ -1,0 +1,119 @@
+Floorplan, clocking and power
+=============================
+
+Both levels are placed from scripts that find every object by query. The
+partition is hardened once and placed eight times at the top.
+
+Partition
+---------
+
+The outline is fixed from the first synthesis at ``TARGETS`` = 5 (see
+``runs/targets_sizing.rst``): 3,269 um² of logic, 292 um² more for the scan
+flops that replace the plain ones, 62 um² of taps and 1,756 um² of SRAMs at
+53% starting utilization give a core of 10,150 um². At 1:2 that is a core of
+71.226 x 142.56 um (1,319 sites by 528 rows) inside a die of 73.386 x
+144.72 um, with a 1.08 um margin on every side.
+
+The three SRAMs stand in one column flush with the east edge of the core,
+bank B to the south, the history macro in the middle and bank A to the north,
+all in R0 so that their pins (left edge, M4) face the logic. The column is
+2 x 42 + 42 um of macros and two 0.54 um gaps, 127.1 um of the 142.6 um core,
+centred, on a 2.16 um grid that puts the macros on rows and their pins on M4
+tracks. A keep-out of 2.16 um on the west side and 1.08 um to the north and
+south leaves room for the hold buffers that the SRAM inputs need.
+
+========================== ======== =============================================
+pins                       edge     place
+========================== ======== =============================================
+``core_clk``, ``rst_n``    south    middle of the die
+``bc_*``, ``status``       south    west of the macro column, buses in order
+``scan_en``, ``scan_in``   south
+``out_i``, ``out_q``       north    west of the macro column
+``scan_out``               north
+========================== ======== =============================================
+
+Signals use M1 to M6. The grid has M1 and M2 rails, M5 straps (0.12 um at
+5.4 um) and M6 straps (0.288 um at 5.4 um), and M7 straps (0.544 um at
+10.8 um) that are the supply pins, which the top's M8 straps cross. V6 cuts
+are placed at a pitch of 0.34 by 0.08 um, because the kit's deck wants more
+room between them than the default array gives. Over the SRAMs a macro grid
+joins their M4 rails to M5.
+
+Top
+---
+
+The top's outline is the sum of its regions:
+
+================================ ============ ===========
+part                             width (um)   height (um)
+================================ ============ ===========
+die margin, both sides           2.16         2.16
+west region                      30.024
+four partition columns           293.544
+three column channels            13.122
+east output strip                8.64
+south and north strips                        19.44
+two partition rows                            289.44
+center channel                                9.99
+total                            347.49       321.03
+================================ ============ ===========
+
+The north row holds beams 0 to 3 from west to east in R0 and the south row
+beams 4 to 7 in MX, so that every partition's south edge, with its broadcast
+pins, faces the center channel. The columns start at x = 31.104 + 77.76c um,
+on a 0.432 um grid that puts the partitions' pins on the top's tracks.
+
+The center channel (37 rows) holds the ``core_clk`` trunk and each column's
+broadcast register stage, in a placement region under that column's
+broadcast pins. The column channels (4.374 um) carry only scan links and
+supplies, and have no rows. The west region holds reference capture, the
+tracker, the link and the executor, with the reference registers in a region
+at the middle of the west edge (55 ps from pin to flop). The north row's
+outputs run east in the north strip, the south row's in the south strip, and
+both end in the output registers in the east strip, each beam's in a slice
+beside its ``beam_out`` pins. The east strip is 8.64 um wide, more than one
+M9 strap pitch plus a strap, so every row in it lies under a strap of each
+net.
+
+``beam_out`` is on the east edge in beam order, bit 0 of beam 0 northmost.
+The reference pins sit at the middle of the west edge, the link and
+``scen_clk`` to the north of them and ``core_clk``, ``core_rst_n`` and scan
+to the south. Signals use M1 to M7.
+
+Power
+-----
+
+The static drop is shared out as 0.5% inside a partition and 2.0% at the
+top, 2.5% per rail in all. The top is fed from a bump array over the block,
+one VDD and one VSS bump every 50 um in each direction, offset by 25 um and
+centred on the die, each a 16 um pad. M9 straps (1.6 um, each net every
+6.25 um) lie two under every pad, and the drop analysis is fed at the points
+of those straps under each pad (``scripts/bump_sources.py``). M8 straps run
+only over the partitions, in a macro grid that joins their M7 supply pins to
+M9. The top's own rails are fed by via stacks straight from M9, because M8
+parallel to the rails would block the stacks. For the drop analysis each
+256x64 SRAM counts 4 mW and each 256x32 SRAM 2.5 mW.
+
+Clocks and scan
+---------------
+
+``core_clk`` enters on the west edge and runs along the center channel to
+the columns. ``scen_clk`` serves only the link's receiver and transmitter in
+the west region. Each partition has two scan chains stitched by placement.
+The top has four chains: three join the top's ``core_clk`` flops with the
+partitions' chains column by column, north partition first, with a lockup
+latch (DLLx1) wherever a chain passes between the top's and a partition's
+clock arrival, and the fourth holds only the ``scen_clk`` flops, so that no
+chain mixes clocks. ``scan_in[3]`` and ``scan_out[3]`` are timed against
+``scen_clk``. ``scan_en`` gets a buffer tree at each level.
+
+Port budgets
+------------
+
+The partition's ports give the outside 65% of the period and the inside 35%,
+in both directions, counted from the mean clock arrival at the port
+registers. At the top the reference inputs have 0.722 ns, the beam outputs
+0.5 ns and the link 1.44 ns in and out. The resets are asynchronous and are
+bounded by one ``core_clk`` period; the crossings (FIFO pointers, FIFO words
+and the handshake's request and acknowledge) are bounded by one ``core_clk``
+period with the hold check cut.
