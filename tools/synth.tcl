@@ -23,7 +23,7 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(RESULTS_DIR)/stages
 report_results
 report_estimate -path_count 4
 report_cell_usage -flat

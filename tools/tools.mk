@@ -8,3 +8,11 @@ EQUIVALENCE := eqcheck
 RUN_SYNTHESIS = $(SYNTHESIS) tools/synth.tcl
 RUN_LAYOUT = $(LAYOUT) -exit -no_init -no_splash -threads $(NUM_CORES)
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) --version; $(SIMULATOR) --version; $(EQUIVALENCE) --version
+
+# options of the layout tool's own that the flow's scripts take from the environment
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+
+# own checks on a level's netlists
+RUN_EQUIVALENCE = tools/equivalence.sh
+RUN_SCAN_FLUSH = tools/scan_flush.sh
+RUN_RESET_SIM = tools/reset_sim.sh
