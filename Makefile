@@ -36,10 +36,24 @@ endef
 
 FLOW_SETTINGS := flow/kit.mk flow/$(LEVEL)/config.mk tools/tools.mk
 LAYOUT_SCRIPTS := flow/read_liberty.tcl $(wildcard flow/$(LEVEL)/*.tcl)
+CORNER_SCRIPTS := flow/read_corners.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 
-.PHONY: all kit synth floorplan place image census check-floorplan early versions clean FORCE
+# settings a level's config.mk may leave out
+export CORNERS ?= slow fast
+export CTS_WIRE_LAYER ?= M5
+export CTS_MAX_SKEW ?= 30
+export CTS_MAX_SLEW ?= 60
+export CTS_REGISTER_TREE_MACROS ?=
+export CTS_MEMORY_BUF_OFFSET ?= 3.0
+export SETUP_SLACK_MARGIN ?= 0
+export HOLD_SLACK_MARGIN ?= 0
+export ROUTING_LAYER_ADJUSTMENT ?= 0.25
+export ROUTE_SLACK_TOLERANCE ?= 0
+export DETAILED_ROUTE_END_ITERATION ?= 64
 
-all: place image census check-floorplan
+.PHONY: all kit synth floorplan place cts grt route fill final gds views image final-image census check-floorplan early versions clean FORCE
+
+all: place image census check-floorplan final gds final-image views
 
 # kit without SLVT
 kit: $(PLATFORM_DIR)/MANIFEST
@@ -54,7 +68,7 @@ $(PLATFORM_DIR)/MANIFEST: $(KIT_SUM)
 synth: $(RESULTS_DIR)/1_synth.v
 
 $(SUMS)/synth.sum: $(PLATFORM_DIR)/MANIFEST FORCE
-	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl $(FLOW_SETTINGS),$(VERILOG_FILES))
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(VERILOG_FILES) $(LEVEL_INPUTS) $(SDC_FILE) tools/synth.tcl $(FLOW_SETTINGS),$(VERILOG_FILES))
 
 $(RESULTS_DIR)/1_synth.v: $(SUMS)/synth.sum
 	@mkdir -p $(LOGS)
@@ -64,7 +78,7 @@ $(RESULTS_DIR)/1_synth.v: $(SUMS)/synth.sum
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 $(SUMS)/floorplan.sum: $(RESULTS_DIR)/1_synth.v FORCE
-	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/1_synth.v $(SDC_FILE) flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT_SCRIPTS) $(FLOW_SETTINGS))
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/1_synth.v $(LEVEL_INPUTS) $(SDC_FILE) flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT_SCRIPTS) $(FLOW_SETTINGS))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(SUMS)/floorplan.sum
 	@mkdir -p $(LOGS)
@@ -74,11 +88,97 @@ $(RESULTS_DIR)/2_floorplan.odb: $(SUMS)/floorplan.sum
 place: $(RESULTS_DIR)/3_place.odb
 
 $(SUMS)/place.sum: $(RESULTS_DIR)/2_floorplan.odb FORCE
-	$(call checksum,$(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/2_floorplan.v $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) $(FLOW_SETTINGS))
+	$(call checksum,$(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/2_floorplan.v $(LEVEL_INPUTS) $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl $(SCAN_STITCH_TCL) $(LAYOUT_SCRIPTS) $(FLOW_SETTINGS))
 
 $(RESULTS_DIR)/3_place.odb: $(SUMS)/place.sum
 	@mkdir -p $(LOGS)
 	$(RUN_LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# clock tree, then setup and hold repair at every corner
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(SUMS)/cts.sum: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/3_place.def $(LEVEL_INPUTS) $(RESULTS_DIR)/3_place.v $(SDC_FILE) flow/cts.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS),$(CORNERS))
+
+$(RESULTS_DIR)/4_cts.odb: $(SUMS)/cts.sum
+	@mkdir -p $(LOGS)
+	$(RUN_LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+# global route and repair on its wires
+grt: $(RESULTS_DIR)/5_1_grt.odb
+
+$(SUMS)/grt.sum: $(RESULTS_DIR)/4_cts.odb FORCE
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/4_cts.def $(LEVEL_INPUTS) $(RESULTS_DIR)/4_cts.v $(SDC_FILE) flow/global_route.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS),$(CORNERS))
+
+$(RESULTS_DIR)/5_1_grt.odb: $(SUMS)/grt.sum
+	@mkdir -p $(LOGS)
+	$(RUN_LAYOUT) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+# detailed route
+route: $(RESULTS_DIR)/5_2_route.odb
+
+$(SUMS)/route.sum: $(RESULTS_DIR)/5_1_grt.odb FORCE
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/5_1_grt.def $(LEVEL_INPUTS) $(RESULTS_DIR)/5_1_grt.v $(SDC_FILE) flow/detail_route.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS),$(CORNERS))
+
+$(RESULTS_DIR)/5_2_route.odb: $(SUMS)/route.sum
+	@mkdir -p $(LOGS)
+	$(RUN_LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# filler cells
+fill: $(RESULTS_DIR)/6_1_fill.odb
+
+$(SUMS)/fill.sum: $(RESULTS_DIR)/5_2_route.odb FORCE
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/5_2_route.def $(LEVEL_INPUTS) flow/fill.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS))
+
+$(RESULTS_DIR)/6_1_fill.odb: $(SUMS)/fill.sum
+	@mkdir -p $(LOGS)
+	$(RUN_LAYOUT) flow/fill.tcl 2>&1 | tee $(LOGS)/6_1_fill.log
+
+# final database, netlist, parasitics and timing reports
+final: $(RESULTS_DIR)/6_final.odb
+
+$(SUMS)/final.sum: $(RESULTS_DIR)/6_1_fill.odb FORCE
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/6_1_fill.def $(LEVEL_INPUTS) $(SDC_FILE) flow/final.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS),$(CORNERS))
+
+$(RESULTS_DIR)/6_final.odb: $(SUMS)/final.sum
+	@mkdir -p $(LOGS)
+	$(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.odb
+
+# GDS: the kit's cell layouts merged under the routed design, cells kept as instances
+gds: $(RESULTS_DIR)/6_final.gds
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def scripts/merge_gds.py
+	klayout -zz -rd tech_file=$(KLAYOUT_TECH_FILE) -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" \
+	  -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_files="$(GDS_FILES) $(ADDITIONAL_GDS)" -rd design=$(DESIGN_NAME) \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ -r scripts/merge_gds.py 2>&1 | tee $(LOGS)/6_final_gds.log
+
+# hand-off views: abstract, netlist and constraints, then timing and parasitics one corner a session
+VIEWS := $(RESULTS_DIR)/views
+VIEW_NAMES := ss tt ff
+view_corner_ss := slow
+view_corner_tt := typical
+view_corner_ff := fast
+
+views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).sdc \
+  $(foreach view,$(VIEW_NAMES),$(VIEWS)/$(DESIGN_NAME)_$(view).lib $(VIEWS)/$(DESIGN_NAME)_$(view).spef)
+
+$(VIEWS)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb flow/abstract.tcl
+	@mkdir -p $(VIEWS)
+	$(RUN_LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/7_abstract.log
+
+$(VIEWS)/$(DESIGN_NAME).v: $(RESULTS_DIR)/6_final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME).sdc: $(RESULTS_DIR)/6_final.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) flow/views.tcl $(CORNER_SCRIPTS)
+	@mkdir -p $(VIEWS)
+	CORNERS=$(view_corner_$*) VIEW_NAME=$* $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
 
 # picture of the placed partition
 image: $(RESULTS_DIR)/3_place.png
@@ -86,6 +186,12 @@ image: $(RESULTS_DIR)/3_place.png
 $(RESULTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.odb flow/image.tcl
 	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/image.tcl 2>&1 | tee $(LOGS)/3_place_image.log
+
+final-image: $(RESULTS_DIR)/6_final.png
+
+$(RESULTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
+	IMAGE_DEF=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/image.tcl 2>&1 | tee $(LOGS)/6_final_image.log
 
 # checks of the placed design
 census: $(RESULTS_DIR)/vt_census.txt
@@ -99,7 +205,50 @@ check-floorplan: $(RESULTS_DIR)/3_place.odb
 	  --floorplan $(RESULTS_DIR)/2_floorplan.def --placed $(RESULTS_DIR)/3_place.def
 
 early: $(RESULTS_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_NAME).early
+
+# own checks: equivalence of the placed netlist, scan flush and reset simulation
+export CLOCK_PORTS ?= core_clk
+export MEMORY_MODELS = tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
+
+.PHONY: equivalence scan-flush reset-sim faults ci signoff
+
+equivalence: $(RESULTS_DIR)/3_place.odb
+	$(RUN_EQUIVALENCE) $(RESULTS_DIR)/equivalence $(RESULTS_DIR)/3_place.v
+
+scan-flush: $(RESULTS_DIR)/6_final.odb
+	$(RUN_SCAN_FLUSH) $(RESULTS_DIR)/scan_flush $(RESULTS_DIR)/6_final.v $(SCAN_FLUSH_PARTITIONS)
+
+reset-sim: $(RESULTS_DIR)/1_synth.v
+	$(RUN_RESET_SIM) $(RESULTS_DIR)/reset_sim $(RESET_SIM_NETLIST)
+
+# each own check is seen to fail once on a broken input
+FAULTS := $(RESULTS_DIR)/faults
+
+faults: $(RESULTS_DIR)/6_final.odb
+	rm -rf $(FAULTS) && mkdir -p $(FAULTS)
+	python3 tests/faults/scan_break.py $(RESULTS_DIR)/6_final.v $(FAULTS)/scan_cut.v --fault cut
+	! $(RUN_SCAN_FLUSH) $(FAULTS)/scan_cut $(FAULTS)/scan_cut.v
+	cp -r rtl $(FAULTS)/rtl && patch -s -d $(FAULTS) -p1 < tests/faults/reset_tx_last.patch
+	! RESET_RTL=$(FAULTS)/rtl $(RUN_RESET_SIM) $(FAULTS)/reset_sim
+	python3 tests/faults/vt_census_bad.py $(FAULTS)/vt && ! python3 scripts/vt_census.py $(FAULTS)/vt/slvt.v && ! python3 scripts/vt_census.py $(FAULTS)/vt/low_rvt.v
+
+# what CI runs on every landing: function, the partition through placement and
+# its equivalence to the RTL, the early sign-off of both levels and the floorplan check
+ci:
+	signoff run signoff/esu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	$(MAKE) LEVEL=esu_beam place census check-floorplan equivalence
+	signoff run signoff/esu_beam.toml --early $(BUILD)/esu_beam/3_place.def --out $(BUILD)/signoff/ci-esu_beam-early
+	$(MAKE) LEVEL=esu synth
+	signoff run signoff/esu.toml --early $(BUILD)/esu/1_synth.v --out $(BUILD)/signoff/ci-esu-early
+
+# every level from a clean checkout to GDS, then sign-off and the own checks
+signoff:
+	$(MAKE) LEVEL=esu_beam all scan-flush reset-sim faults
+	signoff run signoff/esu_beam.toml --out $(BUILD)/signoff/esu_beam
+	$(MAKE) LEVEL=esu all scan-flush
+	signoff run signoff/esu.toml --out $(BUILD)/signoff/esu
+	$(MAKE) LEVEL=esu flat-timing
 
 versions:
 	$(TOOL_VERSIONS)

@@ -43,7 +43,11 @@ if {$mode eq "func"} {
 
 # port loads and drivers
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# a partition's timing models are written without the driver, which they would
+# otherwise count into every arc from an input
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # port budget: 65% of the period outside the partition, from the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -60,7 +60,18 @@
     ],
     "instance": "dut.g_beam[0].u_beam",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=delays",
+      "+test=chirps",
+      "+test=short",
+      "+test=lists",
+      "+test=link",
+      "+test=reset_core",
+      "+test=reset_scen",
+      "+test=reset_both",
+      "+test=saturation",
+      "+test=reset_core +seed=36",
+      "+test=link +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

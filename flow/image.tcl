@@ -3,9 +3,9 @@ foreach lef [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
 }
 read_def $::env(IMAGE_DEF)
 
-# cells and macros, without the supply grid
+# cells, macros and signal wires, without the supply grid
 set options {}
-foreach control {Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7 Layers/V5 Layers/V6} {
+foreach control {Nets/Power Nets/Ground Layers/M7 Layers/V6} {
   lappend options -display_option [list $control false]
 }
 save_image -resolution 0.1 {*}$options $::env(IMAGE_FILE)

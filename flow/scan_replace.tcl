@@ -14,8 +14,12 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan findITerm $pin] connect $net

@@ -240,11 +240,12 @@ def check_chains(checker, settings, design):
             pin_net[(instance, pin)] = net
 
     def followed(net, seen=None):
-        # the nets that a net reaches through buffers and inverters
+        # the nets that a net reaches through buffers and inverters, clock inverters too,
+        # which repair also uses on data nets
         found = [net]
         for instance, pin in loads[net]:
             master = design.components.get(instance, ("",))[0]
-            if pin == "A" and re.match(r"(BUF|HB|INV)", master) and (instance, "Y") in pin_net:
+            if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master) and (instance, "Y") in pin_net:
                 found += followed(pin_net[(instance, "Y")])
         return found
 

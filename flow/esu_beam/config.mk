@@ -5,8 +5,8 @@ MACROS = fakeram_256x64 fakeram7_256x32
 export SYNTH_EFFORT = medium
 
 # floorplan: 1:2 outline at 53% starting utilization (cells, taps and macros over the core)
-export DIE_AREA = 0 0 69.876 137.70
-export CORE_AREA = 1.08 1.08 68.796 136.62
+export DIE_AREA = 0 0 73.386 144.72
+export CORE_AREA = 1.08 1.08 72.306 143.64
 export CORE_UTILIZATION_TARGET = 53
 export CORE_UTILIZATION_TOLERANCE = 3
 
@@ -38,3 +38,13 @@ export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+
+# clock tree, with the memories on the register tree, in ps
+export CTS_MAX_SKEW = 20
+export CTS_MAX_SLEW = 60
+export CTS_REGISTER_TREE_MACROS = fakeram*
+
+# timing repair, and the largest miss at global route that detailed routing accepts, in ps
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
+export ROUTE_SLACK_TOLERANCE = 20
