@@ -236,6 +236,9 @@ faults: $(RESULTS_DIR)/6_final.odb
 # what CI runs on every landing: function, the partition through placement and
 # its equivalence to the RTL, the early sign-off of both levels and the floorplan check
 ci:
+	python3 -m unittest -q model.test_esu_model
+	python3 -m model.cases > /dev/null
+	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/esu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) LEVEL=esu_beam place census check-floorplan equivalence
 	signoff run signoff/esu_beam.toml --early $(BUILD)/esu_beam/3_place.def --out $(BUILD)/signoff/ci-esu_beam-early
