@@ -148,3 +148,61 @@ checks are named as the sign-off command names them.
        the abort word and last.
      - run ``reset_core`` (core reset with ``scen_tx_ready`` held low mid
        packet)
+   * - R18
+     - A status read sent right behind a CLEAR returned the partitions'
+       sticky bits from before it, since the clear was still in the
+       broadcast and status registers.
+     - medium
+     - The executor holds the next command until the cleared state can have
+       returned (six cycles and one of margin for the partitions).
+     - runs ``saturation`` and ``short`` (reads right behind each clear)
+   * - R19
+     - A core reset that cut a request packet left the host, which is not
+       reset, mid-packet; a host that restarted with a header lost its next
+       request.
+     - medium
+     - The host finishes the cut packet when ready returns; the receiver
+       takes it up to its last word and drops it without a response.
+     - run ``reset_core +seed=36`` (a packet cut by the reset)
+
+Known weaknesses
+----------------
+
+These were found by the model's loop study, the tracker's unit runs and
+reasoning. None is fixed yet; each is stated with its effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 40
+
+   * - #
+     - weakness
+     - effect and reason for no fix yet
+   * - W1
+     - With ``ALT`` set right after reset, the first down chirp starts from
+       est1 = 0. The loop cannot pull in (755 samples with |e| >= 1/4
+       cycle), and because the rotating error keeps passing through the good
+       band, the bad count never reaches 256 and the loop never returns to
+       ACQUIRE.
+     - Only the first alternation after a reset with ``ALT`` set; later
+       chirps lock. Counting every sample that is not good would cure it and
+       is a change of the lock detector's rule.
+   * - W2
+     - The f0 estimate F - K*n_last magnifies slow wander of the slope
+       integrator: on 45,000-sample chirps k was off by up to 4% and f0 by
+       up to 0.013 cycle per sample with the reset gains.
+     - The next chirp starts further from the tone and spends longer in
+       pull-in. Chirps of the specified bench lengths (up to 13,000 samples)
+       stay within 1%.
+   * - W3
+     - The phase detector's table reads 0 below 21 to 40 units of 2^-12
+       cycle and errs by up to 42 units.
+     - A dead zone of about 0.01 cycle in the locked loop, which shows as
+       phase noise of that size in the residual.
+   * - W4
+     - Every chirp restarts the NCO at model phase 0, so up to half a cycle
+       of pull-in over the first 100 to 200 samples goes into the residual
+       and the echoes.
+     - The echo's first samples carry the loop's phase transient. Presetting
+       the phase from the first usable sample would remove it.
+
