@@ -67,7 +67,9 @@ workload      every lane of every beam active over several chirps; prints
               ``FIGURE beam_msps`` and ``FIGURE active_targets``
 delays        targets at d = 0, small, fractional and ``D_MAX`` (R1)
 chirps        first samples, alternating up and down chirps with ALT, the
-              step limit (R8, R9); acquisition from 45 MHz after reset
+              step limit (R8, R9); acquisition from 45 MHz after reset;
+              step sums just past the limit on either side; a zero-beat
+              tone after a core reset that parks the NCO on one table entry
 short         chirps shorter than ``CHIRP_MIN``, a start during seeding (R10),
               chirp end muting (echoes end with the chirp)
 lists         commit and write in each cycle of the seed window, two

@@ -89,9 +89,10 @@ STEEP_DOWN = dict(start_hz=45e6, slope=-20e6, curve=0.3e6)
 
 
 def run_chirps():
-    case = opening("chirps", 13000, "Acquisition of a chirp from 45 MHz after reset, first samples of every chirp, "
-                   "a down chirp on the model of an up chirp, alternating chirps with ALT, and a chirp beyond "
-                   "the step limit.", 13)
+    case = opening("chirps", 22000, "Acquisition of a chirp from 45 MHz after reset, first samples of every chirp, "
+                   "a down chirp on the model of an up chirp, alternating chirps with ALT, a chirp beyond the "
+                   "step limit, step sums just beyond the limit on either side, and a tone near zero beat after "
+                   "a core reset.", 13)
     lists = {}
     for beam in range(esu.BEAMS):
         delays = [0, 16 * (beam + 1), 16 * 8 * beam + 3, 16 * 90 + beam]
@@ -117,6 +118,30 @@ def run_chirps():
         t = end + gap + (200 if index == 5 else 0)
     for address in (TRACKER, F0_LOW, F0_HIGH, K_LOW, K_HIGH, CHIRP_LENGTH):
         case.status_read(address, t - gap + 80, wait=address == TRACKER)
+
+    # step sums just beyond the limit, positive and then negative
+    # The lengths and slopes put the largest group sum of each chirp within
+    # 256 of the limit, so one bit of the running sum decides STEP_LIMIT.
+    case.config_write(CLEAR, 1, t - 100)
+    end = case.chirp(t, 1262, start_hz=45e6, slope=20.1e6, curve=0.3e6)
+    case.status_read(TRACKER, end + 60, wait=True)
+    case.config_write(CLEAR, 1, end + 60)
+    end = case.chirp(end + 300, 1269, start_hz=45e6, slope=-19.9e6, curve=0.3e6)
+    case.status_read(TRACKER, end + 60, wait=True)
+
+    # tone near zero beat after a core reset
+    # The NCO settles about 21 units below the reference phase, at the edge of
+    # the detector's dead zone, and stays on table entry 481 for hundreds of
+    # samples at nearly full scale. Two LSBs of that entry then change the
+    # detector output, so the phase 504.5/4096 must not be moved.
+    quiet = end + 300
+    case.reset(quiet, core=4)
+    lists = {beam: bin_entries(case, 0, TARGETS, [0, 16 * 9, 16 * 31 + 5, 16 * 70], amp=(500, 1000))
+             for beam in range(esu.BEAMS)}
+    case.program(quiet + 60, lists, enable=0xFF, gain=0)
+    end = case.chirp(quiet + 1500, 3000, start_hz=-1e3, amplitude=2000, phase=504.5 / 4096)
+    for address in (TRACKER, F0_LOW, K_LOW):
+        case.status_read(address, end + 80, wait=address == TRACKER)
     return case
 
 

@@ -59,8 +59,9 @@ class Scenario:
             first = at if scen_at is None else scen_at
             self.scen_rst_n[first:first + scen] = 0
 
-    def chirp(self, at, length, start_hz, slope=0.0, curve=0.0, amplitude=1600, noise=3.0, missing=()):
-        i, q = chirp_samples(length, start_hz, slope, curve, amplitude, noise, self.rng, self.rng.random())
+    def chirp(self, at, length, start_hz, slope=0.0, curve=0.0, amplitude=1600, noise=3.0, missing=(), phase=None):
+        phase = self.rng.random() if phase is None else phase
+        i, q = chirp_samples(length, start_hz, slope, curve, amplitude, noise, self.rng, phase)
         if self.valid[max(0, at - 8):at + length].any():
             raise ValueError(f"{self.name}: chirp at {at} overlaps another")
         self.valid[at:at + length] = True

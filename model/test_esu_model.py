@@ -4,6 +4,7 @@ import unittest
 import numpy as np
 
 from model import esu_model as esu
+from model.runs import run_chirps
 from model.scenario import Scenario, entry
 
 
@@ -274,6 +275,32 @@ class EndToEnd(unittest.TestCase):
             error = wrapped(np.angle(out[start + esu.BEAM_LATENCY + n]) / (2 * math.pi) - reference)
             self.assertLess(np.sqrt(np.mean(error ** 2)), 0.01)
             self.assertLess(np.abs(error).max(), 0.02)
+
+
+class Runs(unittest.TestCase):
+    # the bench relies on these margins to catch single-bit faults, and a
+    # change earlier in the run (one more random draw) can move them
+    def test_chirps_run_margins(self):
+        trace = esu.simulate(run_chirps())["trace"]
+        residual = trace.residual
+
+        # largest step sum of the two chirps placed at the limit
+        for chirp, sign in zip(trace.chirps[7:9], (1, -1)):
+            start = chirp["start"]
+            sums = []
+            for last in range(start + 8, chirp["end"], 8):
+                steps = [esu.signed(residual[c] - residual[c - 1], 16) for c in range(last - 7, last + 1)]
+                sums.append(sum(steps) * sign)
+            beyond = max(sums) - (32767 if sign > 0 else 32768)
+            self.assertTrue(0 < beyond < 256, beyond)
+
+        # NCO on table entry 481, with the detector at the edge of its dead zone
+        chirp = trace.chirps[-1]
+        span = slice(chirp["start"], chirp["end"])
+        index = (trace.nco_phase[span] >> 20) & 1023
+        on_entry = np.isin(index, (481, 542)) & trace.usable[span]
+        self.assertGreater(on_entry.sum(), 200)
+        self.assertGreater((on_entry & (trace.error[span] != 0)).sum(), 10)
 
 
 if __name__ == "__main__":
