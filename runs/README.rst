@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is a run that decided something, with the stage it reached. Setup
+and hold are the worst slack at SS (setup) and over every corner and mode
+(hold), in ns; layout figures before routing use ideal clocks. A record
+named in the last column gives the cause and the fix.
+
+=================================== ========= ========== ====== ====== ======= ========= ===== ============ ==============================
+run                                 level     stage      WNS    TNS    hold    overflow  DRC   area um2     record
+=================================== ========= ========== ====== ====== ======= ========= ===== ============ ==============================
+first synthesis, TARGETS = 4        esu_beam  synthesis  n/a    n/a    n/a     n/a       n/a   4,508        ``targets_sizing.rst``
+synthesis, TARGETS = 3 and 5        esu_beam  synthesis  n/a    n/a    n/a     n/a       n/a   3,984/5,025  ``targets_sizing.rst``
+placement, TARGETS = 4              esu_beam  placement  +0.045 0      +0.022  n/a       n/a   4,508        this table
+route A, first grid                 esu_beam  sign-off   +0.104 0      +0.011  0         0     3,809        ``esu_beam-route.rst``
+route B, SRAM macro grid            esu_beam  sign-off   +0.063 0      +0.001  0         0     3,809        ``esu_beam-route.rst``
+route C, shift hold repaired        esu_beam  sign-off   +0.068 0      +0.011  0         0     3,809        ``esu_beam-route.rst``
+placement, scan ports on core_clk   esu       placement  -0.658 -1.303 n/a     n/a       n/a   n/a          ``esu-place-scan-ports.rst``
+placement, region groups lost       esu       placement  +0.087 0      n/a     n/a       n/a   n/a          ``esu-place-regions.rst``
+placement, partition's views        esu       placement  +0.077 0      +0.026  n/a       n/a   3,028        ``esu-place-final-views.rst``
+=================================== ========= ========== ====== ====== ======= ========= ===== ============ ==============================
+
+Area is the standard-cell area without the SRAMs (the synthesis rows
+include them) and, at the top, without the partitions. Top placement figures
+rest on the partition's timing views and are estimates until flat timing
+with extracted parasitics confirms them. The grid record
+(``esu-floorplan-grid.rst``) decided the top's power grid and has no timing
+figures.
+
+Function runs
+-------------
+
+=========================================== ============================================
+run                                         result
+=========================================== ============================================
+bench on the RTL, 12 runs                   all pass, 21 s; 900.1 MS/s per beam, 40
+                                            active targets
+coverage, top                               pass (lines and branches at least 90%)
+mutants, top                                29 of 30 and 20 of 20 caught
+mutants, partition                          25 of 30 (26 needed) and 16 of 20 caught
+planted fault: no list clearing             six runs fail (false echoes), as required
+=========================================== ============================================
