@@ -43,6 +43,12 @@ modes = ["func"]
 reason = "asynchronous reset inputs, each through a two-stage synchronizer of its own domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "scen_rst_n"]
+modes = ["shift"]
+reason = "the same reset synchronizers in shift mode, where their stages are also scan flops"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_command_fifo.write_gray", "u_command_fifo.read_gray", "u_response_fifo.write_gray", "u_response_fifo.read_gray"]
 reason = "Gray pointers of the link FIFOs, one bit changing per step"
