@@ -92,7 +92,8 @@ Every request gets exactly one response packet, in request order:
 Error codes: 1 unknown opcode, 2 word count does not match the opcode,
 3 beam or register address out of range, 4 response aborted by a core reset.
 A packet with error 1 or 2 is dropped up to its ``last`` and counted in
-``ERROR_COUNT``. Reserved header bits are ignored.
+``ERROR_COUNT``; error 3 is not counted. Reserved header bits are ignored and
+echoed in the response as received.
 
 Configuration registers
 -----------------------
@@ -117,8 +118,11 @@ address  name         fields                             reset
                       [3] partitions' sticky status
 ======== ============ ================================== =====================
 
-BEAM_ENABLE, OUTPUT_GAIN and BEAM_BIN are forwarded to the partitions and take
-effect at the next chirp start. A BEAM_BIN write sets the bin used by the next
+Clamping applies to the field's bits: writing 0x40 to GAP_MIN gives 8, and
+0x10005 to CHIRP_MIN gives 64. BEAM_ENABLE, OUTPUT_GAIN and BEAM_BIN are
+forwarded to the partitions and take effect at the next chirp start. A
+BEAM_ENABLE write sends one word to each partition in beam order; OUTPUT_GAIN
+and CLEAR bit 3 send one word with every select high. A BEAM_BIN write sets the bin used by the next
 chirp; reading returns the value written, not the advanced bin. Other
 addresses answer error 3.
 
