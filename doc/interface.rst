@@ -189,6 +189,10 @@ Each reset against traffic in both FIFOs
 Reset values
 ------------
 
-After a core reset the outputs are 0, all beams are disabled, both list banks
+When ``core_rst_n`` is low on the pins from cycle a, ``beam_out`` is 0 from
+cycle a + 6 (two synchronizer stages, the partitions' reset register, their
+input and output registers and the output stage) until the first echo after
+the beams are programmed again. After a core reset the outputs are 0, all
+beams are disabled, both list banks
 are cleared (with BUSY set for 256 cycles), the estimates are 0 and the
 tracker is in ACQUIRE and IDLE.

@@ -635,7 +635,11 @@ HANDSHAKE_HIGH = 150
 BUSY_LOW = 256
 BUSY_HIGH = 330
 RESET_TAIL = 4
-CHECK_AFTER_RESET = 24
+QUIET_AFTER_RESET = 24
+# beam_out is 0 from this many cycles after core_rst_n falls: two synchronizer
+# stages, the partition reset register, the partition's own input and output
+# registers and the output stage
+MUTE_LATENCY = 6
 STATUS_MARGIN = 16
 CLEAR_HOLD = 8
 SEED_MARGIN = 24
@@ -752,7 +756,7 @@ def simulate(scenario, policy=None, variant=None):
     in_reset = np.zeros(cycles, dtype=bool)
     for asserted, released in core_resets:
         in_reset[asserted:min(cycles, released + RESET_TAIL)] = True
-        busy = scenario.valid[asserted:min(cycles, released + CHECK_AFTER_RESET)]
+        busy = scenario.valid[asserted:min(cycles, released + QUIET_AFTER_RESET)]
         if busy.any():
             violations.append(f"reference valid during the core reset at {asserted}")
 
@@ -885,7 +889,7 @@ def simulate(scenario, policy=None, variant=None):
     # expected beam_out and its check mask
     check = np.ones(cycles, dtype=bool)
     for asserted, released in core_resets:
-        check[asserted:min(cycles, released + CHECK_AFTER_RESET)] = False
+        check[asserted:min(cycles, asserted + MUTE_LATENCY)] = False
     words = pack_beams(out_i, out_q)
     flat = [word for packet_words in responses for word in packet_words]
     return dict(words=words, check=check, responses=flat, certain_responses=certain_responses,

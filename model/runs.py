@@ -351,8 +351,9 @@ def run_lists():
 
 
 def run_reset_core():
-    case = opening("reset_core", 7400, "Core reset alone at its minimum length during echoes and link reads, then "
-                   "defaults seen at the outputs: GAP_MIN, CHIRP_MIN, gains, ALT, bins and cleared lists.", 18)
+    case = opening("reset_core", 7400, "Core reset alone at its minimum length during echoes and link reads, with "
+                   "lanes on a slope estimate whose lowest set bit is bit 15, then defaults seen at the outputs: "
+                   "GAP_MIN, CHIRP_MIN, gains, ALT, bins and cleared lists.", 18)
     case.chirp(40, 800, **SWEEP)
     lists = {}
     bins = {}
@@ -362,14 +363,18 @@ def run_reset_core():
             lists[beam] += bin_entries(case, 5, TARGETS, [0, 16 * 9, 16 * 30 + 1, 16 * 70], amp=(400, 800))
             bins[beam] = bin_value(5)
     case.program(100, lists, bins=bins, gain=2, enable=0xFF)
-    for address, data in ((GAP_MIN, 20), (CHIRP_MIN, 100), (LOOP_GAIN, 0x00120A04)):
+    for address, data in ((GAP_MIN, 20), (CHIRP_MIN, 100), (LOOP_GAIN, 0x00150A04)):
         case.config_write(address, data, 1980)
 
+    # GK 21 makes bit 15 the lowest bit that a slope estimate can have, and
+    # this length of the first chirp sets it. The lanes of the second chirp
+    # then carry out of the low half of their frequency on every other sample.
+    # ALT is set only once the second chirp has taken that estimate.
     one = 2300
-    case.chirp(one, 800, **SWEEP)
-    case.config_write(TRACK_CTRL, 1, one + 900)
+    case.chirp(one, 803, **SWEEP)
     two = one + 1100
     end = case.chirp(two, 800, **SWEEP)
+    case.config_write(TRACK_CTRL, 1, two + 300)
 
     # reads in flight when the core reset starts
     cut = end + 50
@@ -453,7 +458,8 @@ def run_reset_both():
     one = 1600
     end = case.chirp(one, 800, **SWEEP)
 
-    t = end + 300
+    # the first reset cuts the echo of that chirp
+    t = end + 60
     offsets = ((-12, -8), (-6, -5), (-2, -3), (0, -1), (3, 0), (7, 2), (12, 4))
     for scen_offset, link_offset in offsets:
         case.config_write(SCRATCH, 0x3000 + scen_offset + 16, t + link_offset, harmless=True)

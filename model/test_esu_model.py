@@ -4,7 +4,7 @@ import unittest
 import numpy as np
 
 from model import esu_model as esu
-from model.runs import run_chirps
+from model.runs import run_chirps, run_reset_core
 from model.scenario import Scenario, entry
 
 
@@ -301,6 +301,26 @@ class Runs(unittest.TestCase):
         on_entry = np.isin(index, (481, 542)) & trace.usable[span]
         self.assertGreater(on_entry.sum(), 200)
         self.assertGreater((on_entry & (trace.error[span] != 0)).sum(), 10)
+
+    def test_reset_core_slope(self):
+        # with bits 15:0 of the slope at 0x8000 a lane's frequency carries on
+        # every other sample, so a fault in bit 15 shows within a few hundred
+        # samples
+        scenario = run_reset_core()
+        result = esu.simulate(scenario)
+        cut = esu.reset_runs(scenario.core_rst_n == 0)[-1][0]
+        chirp = [c for c in result["trace"].chirps if c["start"] < cut][-1]
+        self.assertEqual(chirp["k"] & 0xFFFF, 0x8000)
+        self.assertGreater(result["live"][cut - 100:cut].min(), 0)
+
+    def test_outputs_checked_after_reset(self):
+        scenario = run_reset_core()
+        result = esu.simulate(scenario)
+        for asserted, released in esu.reset_runs(scenario.core_rst_n == 0):
+            quiet = slice(asserted + esu.MUTE_LATENCY, released + 200)
+            self.assertFalse(result["check"][asserted:asserted + esu.MUTE_LATENCY].any())
+            self.assertTrue(result["check"][quiet].all())
+            self.assertFalse(any(result["words"][quiet]))
 
 
 if __name__ == "__main__":
