@@ -30,10 +30,10 @@ name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_beam*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched in the layout; the RTL ties scan_out low"
+reason = "scan flops are swapped and stitched in the layout; the RTL ties scan_out and the partitions' scan_in low, and with scan_en low a partition ignores its scan_in"
 
 # clock-domain crossings
 [[crossing]]
