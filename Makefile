@@ -40,20 +40,26 @@ CORNER_SCRIPTS := flow/read_corners.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 
 # settings a level's config.mk may leave out
 export CORNERS ?= slow fast
+export POST_PDN_TCL ?=
 export CTS_WIRE_LAYER ?= M5
 export CTS_MAX_SKEW ?= 30
 export CTS_MAX_SLEW ?= 60
+export CTS_CLUSTER_DIAMETER ?=
 export CTS_REGISTER_TREE_MACROS ?=
 export CTS_MEMORY_BUF_OFFSET ?= 3.0
 export SETUP_SLACK_MARGIN ?= 0
 export HOLD_SLACK_MARGIN ?= 0
+export CROSSTALK_REPAIR ?= 1
 export ROUTING_LAYER_ADJUSTMENT ?= 0.25
 export ROUTE_SLACK_TOLERANCE ?= 0
 export DETAILED_ROUTE_END_ITERATION ?= 64
 
 .PHONY: all kit synth floorplan place cts grt route fill final gds views image final-image census check-floorplan early versions clean FORCE
 
-all: place image census check-floorplan final gds final-image views
+# the floorplan check holds a partition to its outline and scan targets; a level can leave it out
+FLOORPLAN_CHECK ?= check-floorplan
+
+all: place image census $(FLOORPLAN_CHECK) final gds final-image views
 
 # kit without SLVT
 kit: $(PLATFORM_DIR)/MANIFEST
@@ -108,7 +114,7 @@ $(RESULTS_DIR)/4_cts.odb: $(SUMS)/cts.sum
 grt: $(RESULTS_DIR)/5_1_grt.odb
 
 $(SUMS)/grt.sum: $(RESULTS_DIR)/4_cts.odb FORCE
-	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/4_cts.def $(LEVEL_INPUTS) $(RESULTS_DIR)/4_cts.v $(SDC_FILE) flow/global_route.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS),$(CORNERS))
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/4_cts.def $(LEVEL_INPUTS) $(RESULTS_DIR)/4_cts.v $(SDC_FILE) flow/global_route.tcl $(LAYOUT_TOOL_SETUP) $(CORNER_SCRIPTS) $(FLOW_SETTINGS),$(CORNERS))
 
 $(RESULTS_DIR)/5_1_grt.odb: $(SUMS)/grt.sum
 	@mkdir -p $(LOGS)
@@ -149,7 +155,7 @@ $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.sdc $
 # GDS: the kit's cell layouts merged under the routed design, cells kept as instances
 gds: $(RESULTS_DIR)/6_final.gds
 
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def scripts/merge_gds.py
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(ADDITIONAL_GDS) scripts/merge_gds.py
 	klayout -zz -rd tech_file=$(KLAYOUT_TECH_FILE) -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" \
 	  -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_files="$(GDS_FILES) $(ADDITIONAL_GDS)" -rd design=$(DESIGN_NAME) \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ -r scripts/merge_gds.py 2>&1 | tee $(LOGS)/6_final_gds.log
@@ -184,14 +190,19 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(RESULTS_DIR)/6_f
 image: $(RESULTS_DIR)/3_place.png
 
 $(RESULTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.odb flow/image.tcl
-	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/image.tcl 2>&1 | tee $(LOGS)/3_place_image.log
 
-final-image: $(RESULTS_DIR)/6_final.png
+final-image: $(RESULTS_DIR)/6_final.png $(RESULTS_DIR)/6_final_small.png
 
 $(RESULTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
-	IMAGE_DEF=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/image.tcl 2>&1 | tee $(LOGS)/6_final_image.log
+
+# about 600 pixels wide, for the README
+$(RESULTS_DIR)/6_final_small.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
+	IMAGE_DEF=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {printf "%.3f", ($$7 - $$3) / unit / 600}' $<) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/image.tcl 2>&1 | tee $(LOGS)/6_final_image_small.log
 
 # checks of the placed design
 census: $(RESULTS_DIR)/vt_census.txt
@@ -205,22 +216,37 @@ check-floorplan: $(RESULTS_DIR)/3_place.odb
 	  --floorplan $(RESULTS_DIR)/2_floorplan.def --placed $(RESULTS_DIR)/3_place.def
 
 early: $(RESULTS_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_NAME).early
+	env -u MODE signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_NAME).early
 
 # own checks: equivalence of the placed netlist, scan flush and reset simulation
 export CLOCK_PORTS ?= core_clk
 export MEMORY_MODELS = tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
 
-.PHONY: equivalence scan-flush reset-sim faults ci signoff
+.PHONY: equivalence scan-flush reset-sim flat-timing faults ci signoff
 
 equivalence: $(RESULTS_DIR)/3_place.odb
 	$(RUN_EQUIVALENCE) $(RESULTS_DIR)/equivalence $(RESULTS_DIR)/3_place.v
 
-scan-flush: $(RESULTS_DIR)/6_final.odb
+# a level without memories of its own still needs the views of those inside its partitions
+scan-flush: LIB_FILES += $(SCAN_FLUSH_LIB_FILES)
+scan-flush: $(RESULTS_DIR)/6_final.odb $(SCAN_FLUSH_PARTITIONS)
 	$(RUN_SCAN_FLUSH) $(RESULTS_DIR)/scan_flush $(RESULTS_DIR)/6_final.v $(SCAN_FLUSH_PARTITIONS)
 
 reset-sim: $(RESULTS_DIR)/1_synth.v
 	$(RUN_RESET_SIM) $(RESULTS_DIR)/reset_sim $(RESET_SIM_NETLIST)
+
+# flat timing across the levels on extracted parasitics, one session for each
+# mode and corner; it fails on any negative slack
+FLAT := $(RESULTS_DIR)/flat_timing
+
+flat-timing: $(RESULTS_DIR)/6_final.odb $(FLAT_NETLISTS)
+	@mkdir -p $(FLAT)
+	status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CORNERS), \
+	  MODE=$(mode) FLAT_CORNER=$(corner) FLAT_LIB_FILES="$(flat_library_$(corner))" FLAT_SPEF_FILES="$(flat_spef_$(corner))" \
+	    $(RUN_LAYOUT) flow/flat_timing.tcl > $(FLAT)/$(mode)_$(corner).log 2>&1 || status=1; \
+	  grep -h '^flat_timing:' $(FLAT)/$(mode)_$(corner).log || status=1;)) \
+	exit $$status
 
 # each own check is seen to fail once on a broken input
 FAULTS := $(RESULTS_DIR)/faults
@@ -239,18 +265,18 @@ ci:
 	python3 -m unittest -q model.test_esu_model
 	python3 -m model.cases > /dev/null
 	git diff --exit-code --stat -- tests/cases
-	signoff run signoff/esu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	env -u MODE signoff run signoff/esu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) LEVEL=esu_beam place census check-floorplan equivalence
-	signoff run signoff/esu_beam.toml --early $(BUILD)/esu_beam/3_place.def --out $(BUILD)/signoff/ci-esu_beam-early
+	env -u MODE signoff run signoff/esu_beam.toml --early $(BUILD)/esu_beam/3_place.def --out $(BUILD)/signoff/ci-esu_beam-early
 	$(MAKE) LEVEL=esu synth
-	signoff run signoff/esu.toml --early $(BUILD)/esu/1_synth.v --out $(BUILD)/signoff/ci-esu-early
+	env -u MODE signoff run signoff/esu.toml --early $(BUILD)/esu/1_synth.v --out $(BUILD)/signoff/ci-esu-early
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff:
 	$(MAKE) LEVEL=esu_beam all scan-flush reset-sim faults
-	signoff run signoff/esu_beam.toml --out $(BUILD)/signoff/esu_beam
+	env -u MODE signoff run signoff/esu_beam.toml --out $(BUILD)/signoff/esu_beam
 	$(MAKE) LEVEL=esu all scan-flush
-	signoff run signoff/esu.toml --out $(BUILD)/signoff/esu
+	env -u MODE signoff run signoff/esu.toml --out $(BUILD)/signoff/esu
 	$(MAKE) LEVEL=esu flat-timing
 
 versions:

@@ -33,7 +33,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_TOOL_ARGS)
+set tree_options {}
+if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
+  lappend tree_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$tree_options {*}$::env(CTS_TOOL_ARGS)
 
 # each memory then gets a buffer of its own beside a leaf buffer of the
 # register tree, on the same parent net, so that it is clocked with the registers

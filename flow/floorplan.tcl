@@ -23,6 +23,9 @@ tapcell -distance $::env(TAPCELL_DISTANCE) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 source $::env(PDN_TCL)
 pdngen
+foreach script $::env(POST_PDN_TCL) {
+  source $script
+}
 source $::env(DESIGN_CONFIG_DIR)/pins.tcl
 
 # scan flops

@@ -5,6 +5,7 @@ set_thread_count $::env(NUM_CORES)
 
 source flow/read_corners.tcl
 read_db $results/4_cts.odb
+source $::env(LAYOUT_TOOL_SETUP)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)

@@ -8,4 +8,4 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/M7 Layers/V6} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$options $::env(IMAGE_FILE)
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)

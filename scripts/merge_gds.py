@@ -25,8 +25,11 @@ def merge():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+    # a block's GDS repeats the kit's cells: take its copy in place of adding to it
+    reading = pya.LoadLayoutOptions()
+    reading.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for path in gds_files.split():
-        layout.read(path)
+        layout.read(path, reading)
 
     merged = pya.Layout()
     merged.dbu = layout.dbu
@@ -47,7 +50,10 @@ def merge():
             print(f"merge_gds: error: {cell.name} is not placed")
             errors += 1
 
-    merged.write(out_file)
+    # no time stamps, so that the same layout always gives the same file
+    writing = pya.SaveLayoutOptions()
+    writing.gds2_write_timestamps = False
+    merged.write(out_file, writing)
     cells = sum(1 for _ in merged.each_cell())
     print(f"merge_gds: {out_file} with {cells} cells, {errors} errors")
     return 1 if errors else 0

@@ -13,7 +13,9 @@ partition_corner_ff := FF
 
 export SLOW_LIB_FILES = $(call library_set,SS) $(PARTITION_VIEWS)/esu_beam_ss.lib
 export FAST_LIB_FILES = $(call library_set,FF) $(PARTITION_VIEWS)/esu_beam_ff.lib
+export TYPICAL_LIB_FILES = $(call library_set,TT) $(PARTITION_VIEWS)/esu_beam_tt.lib
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/esu_beam.lef
+export ADDITIONAL_GDS = $(BUILD)/esu_beam/6_final.gds
 LEVEL_INPUTS = $(PARTITION_VIEW_FILES)
 
 # synthesis: the partition is a cell of its view, so its RTL stays out
@@ -28,10 +30,13 @@ export SYNTH_EFFORT = medium
 export WEST_REGION_WIDTH = 30.024
 export COLUMN_CHANNEL = 4.374
 export EAST_STRIP_WIDTH = 8.64
+export EAST_CLOCK_LANE = 2.16
 export EDGE_STRIP_HEIGHT = 9.72
 export CENTER_CHANNEL = 9.99
 export DIE_AREA = 0 0 347.49 321.03
 export CORE_AREA = 1.08 1.08 346.41 319.95
+# the floorplan check knows the partition's outline and targets only
+FLOORPLAN_CHECK =
 
 # partitions: north row R0, south row MX, so that every south edge faces the center channel
 export MACRO_ROWS_HALO_X = 0.54
@@ -48,6 +53,7 @@ export PIN_EAST = beam_out*
 
 # power grid: M1 and M2 rails, M9 straps under the bump array, M8 straps over the partitions
 export PDN_TCL = flow/esu/pdn.tcl
+export POST_PDN_TCL = flow/esu/pdn_trim.tcl flow/esu/pdn_west_feed.tcl
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
 # first VDD bump; VSS bumps lie 25 um away in both directions, and the array is centred on the die
@@ -58,6 +64,8 @@ export SCAN_CHAINS = 4
 export SCAN_BAND = 10.8
 export SCAN_STITCH_TCL = flow/esu/scan_stitch.tcl
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+# both clocks take the shift clock in the flush and the equivalence proof
+export CLOCK_PORTS = core_clk scen_clk
 export PARTITION_SCAN_FLOPS := $(or $(shell grep -c '^ *SDFH' $(PARTITION_DB:.odb=.v) 2>/dev/null),0)
 
 # placement
@@ -65,6 +73,33 @@ export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# clock tree, in ps and um
+# Leaf clusters are kept to 30 um, because the strips and the west region are
+# long and narrow, and a leaf net along one of them would be slow.
+export CTS_MAX_SKEW = 50
+export CTS_MAX_SLEW = 60
+export CTS_CLUSTER_DIAMETER = 30
+
+# timing repair, and the largest miss at global route that detailed routing accepts, in ps
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
+export ROUTE_SLACK_TOLERANCE = 20
+# repair on global routes would buffer every net into a partition against crosstalk
+export CROSSTALK_REPAIR = 0
+
+# flat timing and the scan flush read the partition's routed netlist, and flat
+# timing its parasitics and SRAM views for each corner
+PARTITION_NETLIST := $(BUILD)/esu_beam/6_final.v
+PARTITION_MACRO_LIB_FILES = $(foreach macro,$(PARTITION_MACROS),$(LIB_DIR)/$(macro).lib)
+export SCAN_FLUSH_PARTITIONS = $(PARTITION_NETLIST)
+SCAN_FLUSH_LIB_FILES = $(PARTITION_MACRO_LIB_FILES)
+export FLAT_NETLISTS = $(PARTITION_NETLIST)
+FLAT_MODES = func shift
+flat_library_slow = $(call library_set,SS) $(PARTITION_MACRO_LIB_FILES)
+flat_library_fast = $(call library_set,FF) $(PARTITION_MACRO_LIB_FILES)
+flat_spef_slow = esu_beam $(BUILD)/esu_beam/views/esu_beam_ss.spef
+flat_spef_fast = esu_beam $(BUILD)/esu_beam/views/esu_beam_ff.spef
 
 .DEFAULT_GOAL := all
 

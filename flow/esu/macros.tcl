@@ -107,11 +107,14 @@ for {set column 0} {$column < 4} {incr column} {
     [list "^g_column\\\[$column\\\]\\.u_broadcast\\." "^column_rst_n\\\[$column\\\]"]
 }
 
-# output registers of each beam in the east strip, beside its pins
+# Output registers of each beam sit in the east strip beside its pins. The
+# regions keep other cells out, so they leave a lane on the strip's west side
+# where the clock tree can put the leaf buffers of the output registers.
 set slice [expr {($core_top - $core_bottom) / 8.0}]
+set lane_east [expr {$east + $::env(EAST_CLOCK_LANE)}]
 for {set beam 0} {$beam < 8} {incr beam} {
   set y1 [expr {$core_top - $beam * $slice}]
-  place_group output_$beam [list $east [expr {$y1 - $slice}] $core_right $y1] \
+  place_group output_$beam [list $lane_east [expr {$y1 - $slice}] $core_right $y1] \
     [list "^g_beam\\\[$beam\\\]\\.u_output\\."]
 }
 
