@@ -73,7 +73,9 @@ outputs run east in the north strip, the south row's in the south strip, and
 both end in the output registers in the east strip, each beam's in a slice
 beside its ``beam_out`` pins. The east strip is 8.64 um wide, more than one
 M9 strap pitch plus a strap, so every row in it lies under a strap of each
-net.
+net. A 2.16 um lane on the strip's west side stays outside the output
+regions, for clock and repair buffers; without it the output registers were
+clocked 40 to 90 ps late.
 
 ``beam_out`` is on the east edge in beam order, bit 0 of beam 0 northmost.
 The reference pins sit at the middle of the west edge, the link and
@@ -91,14 +93,20 @@ centred on the die, each a 16 um pad. M9 straps (1.6 um, each net every
 of those straps under each pad (``scripts/bump_sources.py``). M8 straps run
 only over the partitions, in a macro grid that joins their M7 supply pins to
 M9. The top's own rails are fed by via stacks straight from M9, because M8
-parallel to the rails would block the stacks. For the drop analysis each
+parallel to the rails would block the stacks. In the west region, where the
+bump array leaves the VSS rails far from a fed strap, a 0.2 um M8 wire on
+each VSS rail ties it to the nearest VSS strap; this took the VSS drop there
+from 8.2% to 0.87%. Rail stacks under the M9 strap that straddles the east
+edge of column 3 are removed, since they met the partition's M8 grid. For the drop analysis each
 256x64 SRAM counts 4 mW and each 256x32 SRAM 2.5 mW.
 
 Clocks and scan
 ---------------
 
 ``core_clk`` enters on the west edge and runs along the center channel to
-the columns. ``scen_clk`` serves only the link's receiver and transmitter in
+the columns. The top's tree is built with a skew bound of 50 ps and leaf
+clusters of 30 um, and balances the top's registers against the partitions'
+clock pins, behind which the partitions' registers sit about 211 ps at SS. ``scen_clk`` serves only the link's receiver and transmitter in
 the west region. Each partition has two scan chains stitched by placement.
 The top has four chains: three join the top's ``core_clk`` flops with the
 partitions' chains column by column, north partition first, with a lockup
