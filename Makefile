@@ -56,10 +56,7 @@ export DETAILED_ROUTE_END_ITERATION ?= 64
 
 .PHONY: all kit synth floorplan place cts grt route fill final gds views image final-image census check-floorplan early versions clean FORCE
 
-# the floorplan check holds a partition to its outline and scan targets; a level can leave it out
-FLOORPLAN_CHECK ?= check-floorplan
-
-all: place image census $(FLOORPLAN_CHECK) final gds final-image views
+all: place image census check-floorplan final gds final-image views
 
 # kit without SLVT
 kit: $(PLATFORM_DIR)/MANIFEST
@@ -213,7 +210,8 @@ $(RESULTS_DIR)/vt_census.txt: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/3_place.od
 
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --config flow/$(LEVEL)/config.mk --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  --floorplan $(RESULTS_DIR)/2_floorplan.def --placed $(RESULTS_DIR)/3_place.def
+	  --floorplan $(RESULTS_DIR)/2_floorplan.def --placed $(RESULTS_DIR)/3_place.def$(if $(PARTITION_NETLIST), \
+	  --top --partition $(PARTITION_NETLIST:.v=.def)$(if $(wildcard $(RESULTS_DIR)/6_final.def), --routed $(RESULTS_DIR)/6_final.def))
 
 early: $(RESULTS_DIR)/3_place.odb
 	env -u MODE signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_NAME).early

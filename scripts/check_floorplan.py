@@ -72,14 +72,29 @@ class Def:
                     self.blockages.append(tuple(int(value) / self.scale for value in box))
         self.nets = {}
         self.wire_layers = set()
+        self.vias = set()
         for entry in self.section(text, "NETS"):
             name = re.match(r"-\s+(\S+)", entry).group(1)
             head = entry.split("+")[0]
             self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
             self.wire_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", entry))
+            self.vias.update(re.findall(r"\)\s*([A-Za-z]\w*)", entry))
         self.supply_layers = set()
+        self.stripes = set()
         for entry in self.section(text, "SPECIALNETS"):
             self.supply_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", entry))
+            name = re.match(r"-\s+(\S+)", entry).group(1)
+            for layer, shape in re.findall(r"(?:ROUTED|NEW)\s+(M\d+)\s+\d+\s*\+\s*SHAPE\s+(\w+)\s*\([^)]*\)\s*\(", entry):
+                self.stripes.add((name, layer, shape))
+        self.rows = []
+        for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.M):
+            x, y, count, step = (int(value) for value in match.groups())
+            self.rows.append((x / self.scale, y / self.scale, (x + count * step) / self.scale))
+        self.via_layers = {}
+        for entry in self.section(text, "VIAS"):
+            layers = re.search(r"\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", entry)
+            if layers:
+                self.via_layers[re.match(r"-\s+(\S+)", entry).group(1)] = layers.groups()
 
     @staticmethod
     def section(text, name):
@@ -283,16 +298,416 @@ def check_chains(checker, settings, design):
     checker.check(visited == scan_flops, f"{len(visited)} of {len(scan_flops)} scan flops on a chain")
 
 
+PARTITION_MASTER = "esu_beam"
+SUPPLY_STRAP_LAYERS = ("M8", "M9")
+KEYWORDS = {"NEW", "RECT", "MASK", "VIRTUAL"}
+
+
+def read_macro_pins(paths):
+    directions = defaultdict(dict)
+    shapes = defaultdict(dict)
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", match.group(2), re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                directions[match.group(1)][pin.group(1)] = direction.group(1) if direction else ""
+                box = re.search(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin.group(2))
+                if box:
+                    shapes[match.group(1)][pin.group(1)] = tuple(float(value) for value in box.groups())
+    return directions, shapes
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def transform(box, component, size):
+    # rotated partitions are left out, as they fail the orientation check anyway
+    master, status, x, y, orient = component
+    width, height = size
+    if orient == "N":
+        return (x + box[0], y + box[1], x + box[2], y + box[3])
+    if orient == "FS":
+        return (x + box[0], y + height - box[3], x + box[2], y + height - box[1])
+    if orient == "S":
+        return (x + width - box[2], y + height - box[3], x + width - box[0], y + height - box[1])
+    if orient == "FN":
+        return (x + width - box[2], y + box[1], x + width - box[0], y + box[3])
+    return None
+
+
+def row_area(design):
+    heights = sorted({y for x, y, end in design.rows})
+    pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0)
+    return (min(x for x, y, end in design.rows), heights[0], max(end for x, y, end in design.rows), heights[-1] + pitch)
+
+
+def check_top_outline(checker, settings, design, sizes):
+    die = tuple(float(value) for value in settings["DIE_AREA"].split())
+    core = tuple(float(value) for value in settings["CORE_AREA"].split())
+    width = design.die[2] - design.die[0]
+    height = design.die[3] - design.die[1]
+    checker.check(all(near(a, b) for a, b in zip(design.die, die)), f"die {width:.2f} x {height:.2f} um as set in DIE_AREA")
+    rows = row_area(design) if design.rows else None
+    checker.check(rows is not None and all(near(a, b) for a, b in zip(rows, core)), "rows span the core as set in CORE_AREA" + (f" ({' '.join(f'{value:.3f}' for value in rows)})" if rows else " (no rows)"))
+    partition_width, partition_height = sizes[PARTITION_MASTER]
+    across = float(settings["WEST_REGION_WIDTH"]) + 4 * partition_width + 3 * float(settings["COLUMN_CHANNEL"]) + float(settings["EAST_STRIP_WIDTH"])
+    up = 2 * float(settings["EDGE_STRIP_HEIGHT"]) + 2 * partition_height + float(settings["CENTER_CHANNEL"])
+    checker.check(near(across, core[2] - core[0]) and near(up, core[3] - core[1]), f"regions, partitions and channels add up to a core of {across:.3f} x {up:.3f} um")
+    return core
+
+
+def check_partitions(checker, settings, design, sizes, shapes, core):
+    width, height = sizes[PARTITION_MASTER]
+    found = {name: component for name, component in design.components.items() if component[0] == PARTITION_MASTER}
+    partitions = {}
+    for name, component in found.items():
+        match = re.fullmatch(r"g_beam\[(\d+)\]\.u_beam", plain(name))
+        if match:
+            partitions[int(match.group(1))] = (name, component)
+    checker.check(len(found) == 8 and sorted(partitions) == list(range(8)), f"{len(found)} partitions of {PARTITION_MASTER}, g_beam[0..7].u_beam ({len(partitions)} named so)")
+    if sorted(partitions) != list(range(8)):
+        return partitions
+
+    west = core[0] + float(settings["WEST_REGION_WIDTH"])
+    pitch = width + float(settings["COLUMN_CHANNEL"])
+    south = core[1] + float(settings["EDGE_STRIP_HEIGHT"])
+    north = south + height + float(settings["CENTER_CHANNEL"])
+    for beam, (name, component) in sorted(partitions.items()):
+        master, status, x, y, orient = component
+        row, expected = ("north", "N") if beam < 4 else ("south", "FS")
+        place = (west + (beam % 4) * pitch, north if beam < 4 else south)
+        checker.check(status in ("FIXED", "FIRM") and orient == expected and x is not None and near(x, place[0]) and near(y, place[1]),
+                      f"{plain(name)} {status} in {orient} at ({x}, {y}), {row} row column {beam % 4} wants {expected} at ({place[0]:.3f}, {place[1]:.3f})")
+
+    boxes = {beam: box_of(component, sizes) for beam, (name, component) in partitions.items() if component[2] is not None}
+    if len(boxes) < 8:
+        return partitions
+    tops = {boxes[beam][1] for beam in range(4)}
+    bottoms = {boxes[beam][1] for beam in range(4, 8)}
+    columns = [boxes[beam][0] for beam in range(4)]
+    checker.check(len(tops) == 1 and len(bottoms) == 1 and min(tops) > max(bottoms), "beams 0 to 3 in the north row, 4 to 7 in the south row")
+    checker.check(all(near(boxes[beam][0], boxes[beam + 4][0]) for beam in range(4)) and columns == sorted(columns), "beams b and b + 4 share column b, west to east")
+    channel = min(boxes[beam][1] for beam in range(4)) - max(boxes[beam][3] for beam in range(4, 8))
+    checker.check(0 < channel <= 10 + 1e-6, f"center channel {channel:.3f} um, at most 10 um")
+    gaps = [boxes[beam + 1][0] - boxes[beam][2] for row in (0, 4) for beam in range(row, row + 3)]
+    checker.check(all(0 < gap <= 10 + 1e-6 for gap in gaps), f"column channels {', '.join(sorted({f'{gap:.3f}' for gap in gaps}))} um, at most 10 um")
+    outside = [plain(partitions[beam][0]) for beam, box in boxes.items() if not covers(core, box)]
+    crossing = [(first, second) for first in boxes for second in boxes if first < second and overlap(boxes[first], boxes[second])]
+    checker.check(not outside and not crossing, f"partitions inside the core and apart ({len(outside)} outside, {len(crossing)} overlapping)")
+
+    # the broadcast pins sit on the partition's south edge and must face the channel
+    facing = []
+    broadcast = [pin for pin in shapes[PARTITION_MASTER] if pin.startswith("bc_")]
+    for beam, (name, component) in sorted(partitions.items()):
+        edge = boxes[beam][1] if beam < 4 else boxes[beam][3]
+        pins = [transform(shapes[PARTITION_MASTER][pin], component, (width, height)) for pin in broadcast]
+        if not pins or not all(box and box[1] - 1e-6 <= edge <= box[3] + 1e-6 for box in pins):
+            facing.append(plain(name))
+    checker.check(broadcast and not facing, f"south edges with {len(broadcast)} broadcast pins face the center channel ({len(facing)} do not{': ' + ', '.join(facing) if facing else ''})")
+    return partitions
+
+
+def check_halos(checker, settings, design, sizes, partitions):
+    halo_x = float(settings["MACRO_ROWS_HALO_X"])
+    halo_y = float(settings["MACRO_ROWS_HALO_Y"])
+    names = {name for name, component in partitions.values()}
+    keepouts = [box_of(component, sizes) for name, component in partitions.values() if component[2] is not None]
+    keepouts = [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y) for box in keepouts]
+    intruders = []
+    for name, component in design.components.items():
+        if name in names or component[2] is None or component[0] not in sizes:
+            continue
+        box = box_of(component, sizes)
+        if any(overlap(box, keepout) for keepout in keepouts):
+            intruders.append(plain(name))
+    checker.check(not intruders, f"no cell on a partition or in its halo of {halo_x} x {halo_y} um ({len(intruders)} found{': ' + ', '.join(intruders[:5]) if intruders else ''})")
+
+
+def check_top_pins(checker, settings, design):
+    layer = settings["IO_PLACER_H"]
+    clocks = shlex.split(settings["CLOCK_PORTS"])
+    groups = {name: shlex.split(settings[name]) for name in ("PIN_WEST_NORTH", "PIN_WEST_MIDDLE", "PIN_WEST_SOUTH", "PIN_EAST")}
+    west = groups["PIN_WEST_NORTH"] + groups["PIN_WEST_MIDDLE"] + groups["PIN_WEST_SOUTH"] + clocks
+    signals = {name: pin for name, pin in design.pins.items() if not pin["supply"]}
+    unplaced = sorted(name for name, pin in signals.items() if pin["x"] is None)
+    checker.check(not unplaced, f"every signal pin placed ({len(unplaced)} unplaced)")
+    placed = {name: pin for name, pin in signals.items() if pin["x"] is not None}
+
+    wrong = []
+    for name, pin in sorted(placed.items()):
+        side = "west" if near(pin["x"], design.die[0], 0.5) else "east" if near(pin["x"], design.die[2], 0.5) else "other"
+        expected = [edge for edge, patterns in (("west", west), ("east", groups["PIN_EAST"])) if port_matches(name, patterns)]
+        if expected != [side] or pin["layer"] != layer:
+            wrong.append(f"{name} ({side}, {pin['layer']})")
+    checker.check(not wrong, f"link, reference, clocks, resets and scan on the west edge, beam_out on the east edge, on {layer} ({len(wrong)} wrong{': ' + ', '.join(wrong[:5]) if wrong else ''})")
+
+    def heights(patterns):
+        return [pin["y"] for name, pin in placed.items() if port_matches(name, patterns)]
+
+    middle = (design.die[1] + design.die[3]) / 2
+    reference = heights(groups["PIN_WEST_MIDDLE"])
+    centre = (min(reference) + max(reference)) / 2 if reference else None
+    checker.check(reference and abs(centre - middle) <= 1.0, f"reference pins at the middle of the west edge, {min(reference or [0]):.3f} to {max(reference or [0]):.3f} um around {middle:.3f} um")
+    link = heights(groups["PIN_WEST_NORTH"])
+    others = groups["PIN_WEST_NORTH"] + groups["PIN_WEST_MIDDLE"] + groups["PIN_WEST_SOUTH"]
+    south = heights(groups["PIN_WEST_SOUTH"] + [clock for clock in clocks if not port_matches(clock, others)])
+    checker.check(reference and link and min(link) > max(reference), "link and scen_clk north of the reference pins")
+    checker.check(reference and south and max(south) < min(reference), "core_clk, core reset and scan south of the reference pins")
+
+    outputs = sorted((int(re.search(r"\[(\d+)\]$", name).group(1)), pin["y"]) for name, pin in placed.items() if port_matches(name, groups["PIN_EAST"]) and name.endswith("]"))
+    disorder = sum(1 for first, second in zip(outputs, outputs[1:]) if not second[1] < first[1])
+    checker.check(outputs and disorder == 0, f"beam_out[0] to beam_out[{outputs[-1][0] if outputs else '?'}] from north to south, bit 0 of beam 0 northmost ({disorder} out of order)")
+
+    supply = [pin for pin in design.pins.values() if pin["supply"]]
+    checker.check(supply and all(pin["layer"] in (None, SUPPLY_STRAP_LAYERS[-1]) for pin in supply), f"supply pins on {SUPPLY_STRAP_LAYERS[-1]}")
+
+
+def via_top(design, name):
+    if name in design.via_layers:
+        return max(design.via_layers[name], key=lambda layer: LAYER_ORDER.index(layer) if layer in LAYER_ORDER else -1)
+    match = re.fullmatch(r"VIA(\d)(\d)", name, re.I)
+    return f"M{match.group(2)}" if match else None
+
+
+def check_top_layers(checker, settings, design, routed=False):
+    low = settings["MIN_ROUTING_LAYER"]
+    high = settings["MAX_ROUTING_LAYER"]
+    if not routed:
+        checker.check(high == "M7" and LAYER_ORDER.index(low) <= LAYER_ORDER.index(high), f"signal layers {low} to {high}, at most M7")
+    pin_layers = {pin["layer"] for pin in design.pins.values() if not pin["supply"] and pin["layer"]}
+    above = sorted(layer for layer in pin_layers | design.wire_layers if LAYER_ORDER.index(layer) > LAYER_ORDER.index(high))
+    checker.check(not above, f"no signal pin or wire above {high}{' (' + ', '.join(above) + ')' if above else ''}")
+    if routed:
+        vias = sorted(design.vias - KEYWORDS)
+        unknown = [via for via in vias if via_top(design, via) is None]
+        high_vias = [via for via in vias if via not in unknown and LAYER_ORDER.index(via_top(design, via)) > LAYER_ORDER.index(high)]
+        checker.check(vias and not unknown and not high_vias, f"{len(vias)} signal via types, none up to a layer above {high}{' (' + ', '.join(unknown + high_vias) + ')' if unknown or high_vias else ''}")
+    stripes = {(net, layer) for net, layer, shape in design.stripes if shape == "STRIPE"}
+    nets = sorted({net for net, layer in stripes})
+    stray = sorted({layer for net, layer in stripes if layer not in SUPPLY_STRAP_LAYERS})
+    complete = len(nets) >= 2 and all((net, layer) in stripes for net in nets for layer in SUPPLY_STRAP_LAYERS)
+    checker.check(complete and not stray, f"supply straps of {', '.join(nets) or 'no net'} on {' and '.join(SUPPLY_STRAP_LAYERS)}{' (also on ' + ', '.join(stray) + ')' if stray else ''}")
+
+
+class Connections:
+    def __init__(self, design, directions):
+        self.design = design
+        self.loads = defaultdict(list)
+        self.drivers = {}
+        self.pin_net = {}
+        self.ports = {}
+        for net, connections in design.nets.items():
+            for instance, pin in connections:
+                self.pin_net[(instance, pin)] = net
+                if instance == "PIN":
+                    self.ports[net] = pin
+                    continue
+                master = self.master(instance)
+                if directions.get(master, {}).get(pin) == "OUTPUT":
+                    self.drivers[net] = (instance, pin)
+                else:
+                    self.loads[net].append((instance, pin))
+
+    def master(self, instance):
+        return self.design.components.get(instance, ("",))[0]
+
+    def followed(self, net):
+        # the nets that a net reaches through buffers and inverters, clock inverters too,
+        # which repair also uses on data nets
+        found = [net]
+        for instance, pin in self.loads[net]:
+            if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", self.master(instance)) and (instance, "Y") in self.pin_net:
+                found += self.followed(self.pin_net[(instance, "Y")])
+        return found
+
+    def clock_root(self, net):
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if net in self.ports:
+                return self.ports[net]
+            instance, pin = self.drivers.get(net, (None, None))
+            master = self.master(instance) if instance else ""
+            if pin == "GCLK":
+                net = self.pin_net.get((instance, "CLK"))
+            elif pin == "Y" and re.match(r"(BUF|HB|INV|CKINV)", master):
+                net = self.pin_net.get((instance, "A"))
+            else:
+                return f"{master} {plain(instance)}" if instance else "nothing"
+        return "a loop"
+
+    def trace(self, start, end, lockup_master):
+        # elements from a scan input to its scan output, None where the chain breaks
+        elements = []
+        seen = set()
+        net = start
+        while net is not None:
+            nets = self.followed(net)
+            if end in nets:
+                return elements
+            successors = []
+            for candidate in nets:
+                for instance, pin in self.loads[candidate]:
+                    master = self.master(instance)
+                    if pin == "SI" and master.startswith("SDFH"):
+                        successors.append(("flop", instance, "QN"))
+                    elif pin == "D" and master == lockup_master:
+                        successors.append(("lockup", instance, "Q"))
+                    elif master == PARTITION_MASTER and pin.startswith("scan_in["):
+                        successors.append(("partition", instance, pin.replace("scan_in", "scan_out")))
+            if len(successors) != 1 or successors[0] in seen:
+                return None
+            kind, instance, output = successors[0]
+            seen.add(successors[0])
+            elements.append(successors[0])
+            net = self.pin_net.get((instance, output))
+        return None
+
+
+def partition_chains(checker, path, directions):
+    print(f"partition: {path}")
+    design = Def(path)
+    connections = Connections(design, directions)
+    flops = {name for name, component in design.components.items() if component[0].startswith("SDFH")}
+    plain_flops = [name for name, component in design.components.items() if re.match(r"(DFF|SDFL|DHL|DLL)", component[0])]
+    checker.check(not plain_flops, f"every partition flop is a scan flop ({len(plain_flops)} are not)")
+    lengths = {}
+    covered = set()
+    for name in sorted(design.pins):
+        match = re.fullmatch(r"scan_in\[(\d+)\]", name)
+        if not match:
+            continue
+        end = design.pins.get(f"scan_out[{match.group(1)}]")
+        elements = connections.trace(design.pins[name]["net"], end["net"] if end else None, None)
+        members = [instance for kind, instance, output in elements or [] if kind == "flop"]
+        covered.update(members)
+        lengths[f"scan_out[{match.group(1)}]"] = len(members)
+        checker.check(elements is not None and len(members) == len(elements) and members, f"partition chain {match.group(1)}: {name} through {len(members)} flops to scan_out[{match.group(1)}]")
+    checker.check(covered == flops, f"{len(covered)} of {len(flops)} partition scan flops on a chain")
+    return lengths
+
+
+def check_top_chains(checker, settings, design, directions, lengths, partitions):
+    connections = Connections(design, directions)
+    lockup_master = settings["SCAN_LOCKUP_CELL"]
+    flops = {name for name, component in design.components.items() if component[0].startswith("SDFH")}
+    latches = {name for name, component in design.components.items() if re.match(r"(DHL|DLL)", component[0])}
+    plain_flops = sorted(plain(name) for name, component in design.components.items() if re.match(r"(DFF|SDFL)", component[0]))
+    checker.check(not plain_flops, f"every top flop is a scan flop ({len(plain_flops)} are not)")
+
+    enables = set(connections.followed(design.pins["scan_en"]["net"])) if "scan_en" in design.pins else set()
+    takers = [(name, "SE") for name in flops] + [(name, "SE") for name, component in design.components.items() if component[0].startswith("ICG")]
+    takers += [(name, "scan_en") for name, component in partitions.values()]
+    off_enable = sorted(plain(name) for name, pin in takers if connections.pin_net.get((name, pin)) not in enables)
+    checker.check(not off_enable, f"every scan enable of {len(takers)} flops, clock gates and partitions on the scan_en tree ({len(off_enable)} are not)")
+
+    beams = {name: beam for beam, (name, component) in partitions.items()}
+    chains = int(settings["SCAN_CHAINS"])
+    used = defaultdict(int)
+    visited = set()
+    chain_lengths = []
+    for chain in range(chains):
+        start = design.pins.get(f"scan_in[{chain}]")
+        end = design.pins.get(f"scan_out[{chain}]")
+        elements = connections.trace(start["net"], end["net"], lockup_master) if start and end else None
+        if elements is None:
+            checker.check(False, f"chain {chain}: scan_in[{chain}] does not reach scan_out[{chain}]")
+            continue
+        top = [instance for kind, instance, output in elements if kind == "flop"]
+        segments = [(instance, output) for kind, instance, output in elements if kind == "partition"]
+        lockups = [instance for kind, instance, output in elements if kind == "lockup"]
+        visited.update(top)
+        visited.update(lockups)
+        for segment in segments:
+            used[segment] += 1
+        length = len(top) + sum(lengths.get(output, 0) for instance, output in segments)
+        chain_lengths.append(length)
+        checker.check(length > 0, f"chain {chain}: scan_in[{chain}] through {len(top)} top flops, {len(segments)} partition chains and {len(lockups)} lockup latches, {length} flops, to scan_out[{chain}]")
+
+        roots = defaultdict(int)
+        for kind, instance, output in elements:
+            pin = "core_clk" if kind == "partition" else "CLK"
+            root = connections.clock_root(connections.pin_net.get((instance, pin)))
+            roots[root] += lengths.get(output, 0) if kind == "partition" else 1 if kind == "flop" else 0
+        counts = ", ".join(f"{root} {count}" for root, count in sorted(roots.items()))
+        checker.check(len(roots) == 1, f"chain {chain} on one clock, latches included (flops on {counts})")
+
+        # a lockup latch sits wherever the chain passes between the top's clock arrival
+        # and a partition's, or between two partitions; the ports need none
+        owner = "port"
+        latched = False
+        passes = 0
+        missing = []
+        for kind, instance, output in elements:
+            if kind == "lockup":
+                latched = True
+                continue
+            current = beams.get(instance, "top") if kind == "partition" else "top"
+            if owner not in ("port", current):
+                passes += 1
+                if not latched:
+                    missing.append(f"{owner} to {current}")
+            owner = current
+            latched = False
+        checker.check(not missing, f"chain {chain}: lockup latch at each of {passes} passes between the top and a partition ({len(missing)} missing{': ' + ', '.join(missing) if missing else ''})")
+
+    segments = {(name, f"scan_out[{index}]") for name, component in partitions.values() for index in range(len(lengths))}
+    print(f"  info  chain lengths {', '.join(map(str, chain_lengths))}")
+    checker.check(set(used) == segments and all(count == 1 for count in used.values()), f"{len(used)} of {len(segments)} partition chains on a chain, each once")
+    checker.check(flops <= visited, f"{len(flops & visited)} of {len(flops)} top scan flops on a chain")
+    checker.check(latches <= visited, f"{len(latches & visited)} of {len(latches)} latches are lockup latches on a chain")
+
+
+def check_top(options, settings, sizes, classes):
+    directions, shapes = read_macro_pins(options.lef)
+    checker = Checker()
+
+    print(f"floorplan: {options.floorplan}")
+    floorplan = Def(options.floorplan)
+    core = check_top_outline(checker, settings, floorplan, sizes)
+    partitions = check_partitions(checker, settings, floorplan, sizes, shapes, core)
+    check_top_pins(checker, settings, floorplan)
+    check_top_layers(checker, settings, floorplan)
+
+    lengths = partition_chains(checker, options.partition, directions) if options.partition else {}
+
+    if options.placed:
+        print(f"placed: {options.placed}")
+        placed = Def(options.placed)
+        print(f"  info  placed utilization {utilization(placed, sizes, classes, core):.1f}%, partitions included")
+        partitions = check_partitions(checker, settings, placed, sizes, shapes, core)
+        check_halos(checker, settings, placed, sizes, partitions)
+        check_top_pins(checker, settings, placed)
+        check_top_layers(checker, settings, placed)
+        checker.check(bool(lengths), "partition chains traced in the partition's layout")
+        check_top_chains(checker, settings, placed, directions, lengths, partitions)
+
+    if options.routed:
+        print(f"routed: {options.routed}")
+        routed = Def(options.routed)
+        check_top_layers(checker, settings, routed, routed=True)
+
+    print(f"{checker.failures} failed" if checker.failures else "all passed")
+    return 1 if checker.failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a layout and its flow settings to the floorplan and scan targets.")
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", help="DEF after placement, with the scan chains stitched")
+    parser.add_argument("--top", action="store_true", help="hold a top level with its partitions instead of a partition")
+    parser.add_argument("--partition", help="top only: the partition's DEF, whose chains the top's chains pass through")
+    parser.add_argument("--routed", help="top only: DEF after routing")
     options = parser.parse_args()
 
     settings = read_config(options.config)
     sizes, classes = read_lef(options.lef)
+    if options.top:
+        return check_top(options, settings, sizes, classes)
     checker = Checker()
 
     print(f"floorplan: {options.floorplan}")
