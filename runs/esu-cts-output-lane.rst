@@ -5,9 +5,9 @@ The first clock tree at the top was built with the partition's settings
 (``-max_skew`` 30 ps, slew 60 ps, no bound on a leaf cluster). The tree
 builder reads the partitions' clock tree paths from their timing views, so the
 partitions' clock pins came out about 211 ps ahead of the top's registers, as
-intended. The output registers in the east strip did not::
-
-   [INFO CTS-0901]  Latency 219.1 - 521.9 ps, skew 302.8 ps, largest slew at a register 210.7 ps
+intended. The output registers in the east strip did not: the tree's report
+gave a latency of 219.1 to 521.9 ps, a skew of 302.8 ps and a largest slew at
+a register of 210.7 ps (the report's line is in ``tools/log_excerpts.rst``).
 
 One leaf buffer, at (334.3, 8.6) um, drove 31 output registers from y = 8.8 to
 89.7 um. The output regions covered the whole width of the east strip, and a

@@ -2,12 +2,10 @@ Top global route: no repair against crosstalk
 =============================================
 
 Repair on the global routes of the top inserted 1,684 buffers in 1,632 nets
-that no slew, capacitance or timing limit asked for::
-
-   [INFO RSZ-9972] Found 2114 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 1684 buffers in 1632 nets.
-   [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires
-   with edges over 118.105. 3439 pin(s) have such: load_slew5221/A has 267.930.
+that no slew, capacitance or timing limit asked for. The repair found 2,114
+nets into or over the partitions that it judged to need sharper edges, and
+still flagged 3,439 pins afterwards (the report's lines are in
+``tools/log_excerpts.rst``).
 
 These are the router's own cures for crosstalk on nets that run into or beside
 the partitions, that is every broadcast, output and scan net of the top. They
