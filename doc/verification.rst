@@ -80,5 +80,8 @@ reset_core    core reset alone in mid-traffic at its minimum length, a
               response cut off, defaults after reset, first access after
 reset_scen    scenario reset alone in mid-traffic, no stale response
 reset_both    both resets overlapping at every offset of a transfer
-saturation    saturation and gain
+saturation    saturation and gain, status reads right behind each clear
+reset_core    the same with ``+seed=36``: random link gaps and back-pressure,
++seed=36      and a request packet cut by the core reset
+link +seed=2  the link run with random gaps and back-pressure both ways
 ============= ==============================================================
