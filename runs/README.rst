@@ -18,8 +18,17 @@ route C, shift hold repaired        esu_beam  sign-off   +0.068 0      +0.011  0
 placement, scan ports on core_clk   esu       placement  -0.658 -1.303 n/a     n/a       n/a   n/a          ``esu-place-scan-ports.rst``
 placement, region groups lost       esu       placement  +0.087 0      n/a     n/a       n/a   n/a          ``esu-place-regions.rst``
 placement, partition's views        esu       placement  +0.077 0      +0.026  n/a       n/a   3,028        ``esu-place-final-views.rst``
+top clock tree, output lane         esu       clock tree n/a    n/a    n/a     n/a       n/a   n/a          ``esu-cts-output-lane.rst``
+global route, crosstalk repair off  esu       global rt  +0.052 0      +0.009  33        n/a   n/a          ``esu-grt-crosstalk.rst``
+detailed route, stacks trimmed      esu       route      n/a    n/a    n/a     0         0     n/a          ``esu-route-v8.rst``
+whole sign-off, run 1               esu       sign-off   +0.082 0      +0.010  0         0     3,096        ``esu-signoff-flat.rst``
+whole sign-off, run 2, west feed    esu       sign-off   +0.081 0      +0.009  0         0     3,096        ``esu-grid-west-feed.rst``
+final, partition (PASS)             esu_beam  sign-off   +0.068 0      +0.011  0         0     3,809        ``signoff-final.rst``
+final, top (PASS)                   esu       sign-off   +0.081 0      +0.009  0         0     3,096        ``signoff-final.rst``
 =================================== ========= ========== ====== ====== ======= ========= ===== ============ ==============================
 
+Overflow at the top's global route is the count of over-full edges against
+the reduced capacity, all with free tracks; detailed routing closed clean.
 Area is the standard-cell area without the SRAMs (the synthesis rows
 include them) and, at the top, without the partitions. Top placement figures
 rest on the partition's timing views and are estimates until flat timing
@@ -36,7 +45,7 @@ run                                         result
 bench on the RTL, 12 runs                   all pass, 21 s; 900.1 MS/s per beam, 40
                                             active targets
 coverage, top                               pass (lines and branches at least 90%)
-mutants, top                                29 of 30 and 20 of 20 caught
-mutants, partition                          25 of 30 (26 needed) and 16 of 20 caught
+mutants, top                                29 of 31 and 20 of 21 caught
+mutants, partition                          27 of 30 and 17 of 20 caught
 planted fault: no list clearing             six runs fail (false echoes), as required
 =========================================== ============================================

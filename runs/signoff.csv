@@ -1,4 +1,20 @@
 name,figure,value
+esu,bench_active_targets,40
+esu,bench_beam_msps,900.1
+esu,bench_cycles,12700
+esu,cell_area_um2,3096.15
+esu,core_area_um2,110115
+esu,die_area_um2,111555
+esu,excepted_endpoints,740
+esu,exceptions,19
+esu,hold_slack_ns,0.009421
+esu,max_delays_ns,11.111
+esu,period_ns,1.111
+esu,power_mw,214.33
+esu,setup_slack_ns,0.08088
+esu,synth_cells,17955
+esu,timed_endpoints,24395
+esu,wire_length_um,195574
 esu_beam,bench_active_targets,40
 esu_beam,bench_beam_msps,900.1
 esu_beam,bench_cycles,12700
