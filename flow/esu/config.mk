@@ -35,8 +35,6 @@ export EDGE_STRIP_HEIGHT = 9.72
 export CENTER_CHANNEL = 9.99
 export DIE_AREA = 0 0 347.49 321.03
 export CORE_AREA = 1.08 1.08 346.41 319.95
-# the floorplan check knows the partition's outline and targets only
-FLOORPLAN_CHECK =
 
 # partitions: north row R0, south row MX, so that every south edge faces the center channel
 export MACRO_ROWS_HALO_X = 0.54
