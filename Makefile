@@ -214,7 +214,7 @@ check-floorplan: $(RESULTS_DIR)/3_place.odb
 	  --top --partition $(PARTITION_NETLIST:.v=.def)$(if $(wildcard $(RESULTS_DIR)/6_final.def), --routed $(RESULTS_DIR)/6_final.def))
 
 early: $(RESULTS_DIR)/3_place.odb
-	env -u MODE signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_NAME).early
+	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_NAME).early
 
 # own checks: equivalence of the placed netlist, scan flush and reset simulation
 export CLOCK_PORTS ?= core_clk
@@ -257,25 +257,31 @@ faults: $(RESULTS_DIR)/6_final.odb
 	! RESET_RTL=$(FAULTS)/rtl $(RUN_RESET_SIM) $(FAULTS)/reset_sim
 	python3 tests/faults/vt_census_bad.py $(FAULTS)/vt && ! python3 scripts/vt_census.py $(FAULTS)/vt/slvt.v && ! python3 scripts/vt_census.py $(FAULTS)/vt/low_rvt.v
 
+# A level's settings are exported to every command, so a make of another
+# level starts from the caller's environment alone, or it would inherit them.
+CALLER_ENV = env -i HOME="$$HOME" PATH="$$PATH" FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE"
+LEVEL_MAKE = $(CALLER_ENV) NUM_CORES=$(NUM_CORES) BUILD=$(BUILD) $(MAKE)
+SIGNOFF_RUN = $(CALLER_ENV) signoff run
+
 # what CI runs on every landing: function, the partition through placement and
 # its equivalence to the RTL, the early sign-off of both levels and the floorplan check
 ci:
 	python3 -m unittest -q model.test_esu_model
 	python3 -m model.cases > /dev/null
 	git diff --exit-code --stat -- tests/cases
-	env -u MODE signoff run signoff/esu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
-	$(MAKE) LEVEL=esu_beam place census check-floorplan equivalence
-	env -u MODE signoff run signoff/esu_beam.toml --early $(BUILD)/esu_beam/3_place.def --out $(BUILD)/signoff/ci-esu_beam-early
-	$(MAKE) LEVEL=esu synth
-	env -u MODE signoff run signoff/esu.toml --early $(BUILD)/esu/1_synth.v --out $(BUILD)/signoff/ci-esu-early
+	$(SIGNOFF_RUN) signoff/esu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	$(LEVEL_MAKE) LEVEL=esu_beam place census check-floorplan equivalence
+	$(SIGNOFF_RUN) signoff/esu_beam.toml --early $(BUILD)/esu_beam/3_place.def --out $(BUILD)/signoff/ci-esu_beam-early
+	$(LEVEL_MAKE) LEVEL=esu synth
+	$(SIGNOFF_RUN) signoff/esu.toml --early $(BUILD)/esu/1_synth.v --out $(BUILD)/signoff/ci-esu-early
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff:
-	$(MAKE) LEVEL=esu_beam all scan-flush reset-sim faults
-	env -u MODE signoff run signoff/esu_beam.toml --out $(BUILD)/signoff/esu_beam
-	$(MAKE) LEVEL=esu all scan-flush
-	env -u MODE signoff run signoff/esu.toml --out $(BUILD)/signoff/esu
-	$(MAKE) LEVEL=esu flat-timing
+	$(LEVEL_MAKE) LEVEL=esu_beam all scan-flush reset-sim faults
+	$(SIGNOFF_RUN) signoff/esu_beam.toml --out $(BUILD)/signoff/esu_beam
+	$(LEVEL_MAKE) LEVEL=esu all scan-flush
+	$(SIGNOFF_RUN) signoff/esu.toml --out $(BUILD)/signoff/esu
+	$(LEVEL_MAKE) LEVEL=esu flat-timing
 
 versions:
 	$(TOOL_VERSIONS)
