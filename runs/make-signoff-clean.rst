@@ -1,0 +1,38 @@
+make signoff from a clean checkout: settings leaking between levels
+====================================================================
+
+``make signoff`` was run in a fresh clone with an empty build folder. The
+partition came out byte for byte as in the working build and its sign-off
+passed, with every recorded figure within its band::
+
+   SIGNOFF PASS esu_beam: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top did not. Its synthesized netlist already differed from the one that
+``make LEVEL=esu`` gives, and its sign-off failed hold on scan paths::
+
+   fail hold/func/SS: -0.19788 ns (at least 0), u_command_fifo.words[5][51]$_DFFE_PP_/QN
+   to u_command_fifo.words[5][41]$_DFFE_PP_/SI; 208 of 9625 endpoints miss
+
+The ``signoff`` target runs in the Makefile's default level, the partition,
+whose ``config.mk`` exports its settings to every command. The make of the
+top that it called inherited them wherever the top's own configuration gives
+none, so the top was built with the partition's margins and options. The
+stage checksums follow file contents, not the environment, so nothing
+flagged the difference.
+
+Each level's make and each sign-off run now start from the caller's
+environment alone (``LEVEL_MAKE`` and ``SIGNOFF_RUN`` in the Makefile). With
+that, the clean build's top netlist, DEF and GDS equal the working build's
+byte for byte:
+
+=========================== ================= =================
+file                        before the fix    after the fix
+=========================== ================= =================
+``esu/1_synth.v``           differs           equal
+``esu/6_final.def``         differs           equal
+``esu/6_final.gds``         differs           equal
+top hold, func SS           -0.198 ns         +0.009 ns
+=========================== ================= =================
+
+CI runs the same recursive makes, so it was changed alike; its partition
+results were not affected, since the partition is the default level.
