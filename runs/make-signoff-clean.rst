@@ -36,3 +36,14 @@ top hold, func SS           -0.198 ns         +0.009 ns
 
 CI runs the same recursive makes, so it was changed alike; its partition
 results were not affected, since the partition is the default level.
+
+The whole ``make signoff`` was then run again in the clean clone at commit
+``d394d65``. It ended with exit status 0::
+
+   SIGNOFF PASS esu_beam: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS esu: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+   flat_timing: func slow setup WNS 53.829 TNS 0.000 hold WNS 30.654 TNS 0.000 (ps), 8 partitions
+   flat_timing: func fast setup WNS 204.651 TNS 0.000 hold WNS 10.245 TNS 0.000 (ps), 8 partitions
+
+The clone has no locked limits beside it, so its ``lock`` check had nothing
+to compare; the working build's runs compared the lock and passed it.
