@@ -220,7 +220,7 @@ early: $(RESULTS_DIR)/3_place.odb
 export CLOCK_PORTS ?= core_clk
 export MEMORY_MODELS = tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
 
-.PHONY: equivalence scan-flush reset-sim flat-timing faults ci signoff
+.PHONY: equivalence scan-flush reset-sim flat-timing flat-timing-fault floorplan-fault faults ci signoff
 
 equivalence: $(RESULTS_DIR)/3_place.odb
 	$(RUN_EQUIVALENCE) $(RESULTS_DIR)/equivalence $(RESULTS_DIR)/3_place.v
@@ -248,6 +248,21 @@ flat-timing: $(RESULTS_DIR)/6_final.odb $(FLAT_NETLISTS)
 
 # each own check is seen to fail once on a broken input
 FAULTS := $(RESULTS_DIR)/faults
+
+# the top's floorplan check must fail on a copy with beam 5 mirrored
+floorplan-fault: $(RESULTS_DIR)/3_place.odb
+	mkdir -p $(FAULTS)
+	python3 tests/faults/partition_misplaced.py $(RESULTS_DIR)/3_place.def $(FAULTS)/mirrored.def --beam 5 --fault mirror
+	! python3 scripts/check_floorplan.py --config flow/$(LEVEL)/config.mk --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --floorplan $(RESULTS_DIR)/2_floorplan.def --placed $(FAULTS)/mirrored.def --top --partition $(PARTITION_NETLIST:.v=.def)
+
+# flat timing with the period cut by 10% must fail setup
+flat-timing-fault: $(RESULTS_DIR)/6_final.odb $(FLAT_NETLISTS)
+	mkdir -p $(FAULTS)
+	sed 's/set core_period 1111/set core_period 1000/' $(SDC_FILE) > $(FAULTS)/period_cut.sdc
+	! SDC_FILE=$(FAULTS)/period_cut.sdc MODE=func FLAT_CORNER=slow FLAT_LIB_FILES="$(flat_library_slow)" FLAT_SPEF_FILES="$(flat_spef_slow)" \
+	  $(RUN_LAYOUT) flow/flat_timing.tcl > $(FAULTS)/flat_period_cut.log 2>&1
+	grep -h '^flat_timing:.*WNS' $(FAULTS)/flat_period_cut.log
 
 faults: $(RESULTS_DIR)/6_final.odb
 	rm -rf $(FAULTS) && mkdir -p $(FAULTS)
@@ -281,7 +296,7 @@ signoff:
 	$(SIGNOFF_RUN) signoff/esu_beam.toml --out $(BUILD)/signoff/esu_beam
 	$(LEVEL_MAKE) LEVEL=esu all scan-flush
 	$(SIGNOFF_RUN) signoff/esu.toml --out $(BUILD)/signoff/esu
-	$(LEVEL_MAKE) LEVEL=esu flat-timing
+	$(LEVEL_MAKE) LEVEL=esu flat-timing flat-timing-fault floorplan-fault
 
 versions:
 	$(TOOL_VERSIONS)
