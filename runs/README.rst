@@ -45,7 +45,28 @@ run                                         result
 bench on the RTL, 12 runs                   all pass, 21 s; 900.1 MS/s per beam, 40
                                             active targets
 coverage, top                               pass (lines and branches at least 90%)
-mutants, top                                29 of 31 and 20 of 21 caught
+mutants, top                                29 of 30 and 20 of 20 caught, one more of each
+                                            proved equivalent
 mutants, partition                          27 of 30 and 17 of 20 caught
 planted fault: no list clearing             six runs fail (false echoes), as required
 =========================================== ============================================
+
+Surviving mutants
+-----------------
+
+The final runs left these survivors, each read against the RTL:
+
+* Clock gate ``~rst_n`` inverted or stuck (partition 10, 97 and 103, top 23):
+  the gate then fails to open during reset. No register behind a lane's or
+  the seed multiplier's gate has a reset, the lane's ``active`` flag that
+  mutes its output is on the free clock, and every gated register is loaded
+  again before its next use, so no output can change.
+* Partition 12, ``delay_count[20]`` stuck in the count's hold: the hold acts
+  only after 65,536 lane times without a length word, which needs a chirp
+  longer than the specification's range of 65,535 samples.
+* Partition 24, bit 10 of the seed multiplier's product in the F0 operand:
+  an error of 2^-42 cycle per sample, which moves a table index only a few
+  times even over a 65,535-sample chirp, and only for slopes whose low bits
+  the tracker does not produce at the reset gains.
+* Partition 98 (control), the length word's age condition stuck at 1: not
+  yet explained by a test; the control draw passes with 17 of 20.
