@@ -132,7 +132,8 @@ checks are named as the sign-off command names them.
      - high
      - The core side leads a handshake in which both sides clear their
        pointers only while both ports are closed, whatever the overlap.
-     - run ``reset_both`` (every offset of the two resets)
+     - run ``reset_both`` (the two resets overlapping at offsets from -12 to
+       +12 cycles across link transfers)
    * - R16
      - After a scenario reset the host received the response to a read sent
        before it, and every later response was one behind.

@@ -79,7 +79,8 @@ link          malformed and unknown packets, back-pressure both ways,
 reset_core    core reset alone in mid-traffic at its minimum length, a
               response cut off, defaults after reset, first access after
 reset_scen    scenario reset alone in mid-traffic, no stale response
-reset_both    both resets overlapping at every offset of a transfer
+reset_both    both resets overlapping at offsets from -12 to +12 cycles
+              across link transfers
 saturation    saturation and gain, status reads right behind each clear
 reset_core    the same with ``+seed=36``: random link gaps and back-pressure,
 +seed=36      and a request packet cut by the core reset
