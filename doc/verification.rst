@@ -48,7 +48,10 @@ The bench's host ignores ``core_rst_n``, as a real host cannot see it. It
 keeps offering the words of a request that a core reset cut and finishes the
 packet once ``scen_rx_ready`` returns; such a packet, and one whose header was
 taken after the core reset began, must never be answered. After a scenario
-reset, its own, the host abandons the packet it was sending. Line 4 of
+reset, its own, the host abandons the packet it was sending. Without a seed,
+the host stalls on the header of a two-word response from 32 cycles before
+each core reset until 80 cycles after it, so that the unseeded
+``reset_core`` run ends a cut response with the abort word. Line 4 of
 ``meta.hex`` gives the most lanes producing an echo at once over all beams,
 which the workload run prints as ``FIGURE active_targets``.
 

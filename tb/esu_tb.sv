@@ -18,6 +18,13 @@ module esu_tb;
   localparam int GRACE_EDGES = 5;
   localparam int REOPEN_EDGES = 2;
 
+  // Without a seed the host stalls on a two-word response header from
+  // STALL_LEAD core cycles before a core reset falls until STALL_HOLD cycles
+  // after it, so the header is taken only after the link has closed and the
+  // packet must end in the abort word. Seeded runs keep their own back-pressure.
+  localparam int STALL_LEAD = 32;
+  localparam int STALL_HOLD = 80;
+
   localparam logic [7:0] OP_LIST_WRITE = 8'h01;
   localparam logic [7:0] OP_COMMIT = 8'h02;
   localparam logic [7:0] OP_CONFIG_WRITE = 8'h03;
@@ -233,6 +240,7 @@ module esu_tb;
   int unsigned core_low_run = 0;
   int unsigned core_reset_starts = 0;
   int unsigned core_reset_reached = 0;
+  int unsigned stall_until = 0;
 
   always @(posedge core_clk) begin
     logic [27:0] line;
@@ -247,6 +255,9 @@ module esu_tb;
     end else begin
       core_low_run = 0;
     end
+
+    if (core_cycle + STALL_LEAD < cycles && !stim[core_cycle+STALL_LEAD][25] && stim[core_cycle+STALL_LEAD-1][25])
+      stall_until = core_cycle + STALL_LEAD + STALL_HOLD;
 
     line = stim[core_cycle < cycles ? core_cycle : cycles - 1];
     scen_rst_n <= line[26];
@@ -448,6 +459,14 @@ module esu_tb;
       return 1'b0;
     end
     return value[31:28] < 11;
+  endfunction
+
+  // Around a core reset a word is taken only once it has been seen, and never
+  // the header of a two-word packet, because ready is registered.
+  function automatic logic stall_tx_ready(input logic accepted);
+    if (!scen_tx_valid || accepted)
+      return 1'b0;
+    return tx_mid_packet || scen_tx_last;
   endfunction
 
   // A word first offered before the core reset of this epoch reached the link
@@ -660,6 +679,7 @@ module esu_tb;
   always @(posedge scen_clk) begin
     logic [63:0] word;
     logic        allowed;
+    logic        tx_taken;
 
     // reset pins
     if (!scen_rst_n) begin
@@ -727,7 +747,8 @@ module esu_tb;
     end
     if (scen_rx_valid && scen_rx_ready)
       rx_accept();
-    if (link_started && scen_tx_valid && scen_tx_ready)
+    tx_taken = link_started && scen_tx_valid && scen_tx_ready;
+    if (tx_taken)
       tx_accept();
     tx_waiting = scen_tx_valid && !scen_tx_ready;
 
@@ -753,7 +774,10 @@ module esu_tb;
     rx_valid_q <= offer_valid;
     scen_rx_data <= offer_data;
     scen_rx_last <= offer_last;
-    tx_ready_q <= link_started && draw_tx_ready();
+    if (!seeded && core_cycle < stall_until)
+      tx_ready_q <= link_started && stall_tx_ready(tx_taken);
+    else
+      tx_ready_q <= link_started && draw_tx_ready();
   end
 
   // offered words stay until accepted, except in a scenario reset
