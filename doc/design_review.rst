@@ -147,8 +147,8 @@ checks are named as the sign-off command names them.
      - medium
      - An offered word stays until accepted, and a started packet ends with
        the abort word and last.
-     - run ``reset_core`` (core reset with ``scen_tx_ready`` held low mid
-       packet)
+     - run ``reset_core`` (the host stalls on a response header across the
+       core reset, and the packet ends with the abort word)
    * - R18
      - A status read sent right behind a CLEAR returned the partitions'
        sticky bits from before it, since the clear was still in the
