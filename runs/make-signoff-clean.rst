@@ -47,3 +47,10 @@ The whole ``make signoff`` was then run again in the clean clone at commit
 
 The clone has no locked limits beside it, so its ``lock`` check had nothing
 to compare; the working build's runs compared the lock and passed it.
+
+After the bench learned to stall on a response header around each core
+reset, ``make signoff`` was run once more at commit ``6112a6c`` in the same
+clone. Both levels gave SIGNOFF PASS again, flat timing was unchanged, and
+the planted faults (cut scan chain, reset removed from ``scen_tx_last``, bad
+Vt mixes, a 10% shorter period for flat timing, a mirrored partition for the
+floorplan check) each failed their check, so the run ended with exit status 0.
