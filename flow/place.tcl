@@ -11,7 +11,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # first placement, then scan chains by location
 global_placement -density $::env(PLACE_DENSITY)
-source [expr {[info exists ::env(SCAN_STITCH_TCL)] ? $::env(SCAN_STITCH_TCL) : "flow/scan_stitch.tcl"}]
+source flow/scan_stitch.tcl
 
 # port buffers and the scan_en tree
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R

@@ -57,10 +57,14 @@ export BUMP_PAD = 16
 # first VDD bump; VSS bumps lie 25 um away in both directions, and the array is centred on the die
 export BUMP_ORIGIN = 11.245 10.515
 
-# scan: the last chain holds the scen_clk flops, the others the core_clk flops and the partitions' chains
+# scan: the last chain holds the scen_clk flops, the others the core_clk flops
+# in bands and the partitions' chains, with lockup latches between the two
 export SCAN_CHAINS = 4
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk scen_clk
+export SCAN_SPLIT = bands
 export SCAN_BAND = 10.8
-export SCAN_STITCH_TCL = flow/esu/scan_stitch.tcl
+export SCAN_PARTITION_MASTER = esu_beam
+export SCAN_PARTITION_CLOCK = core_clk
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 # both clocks take the shift clock in the flush and the equivalence proof
 export CLOCK_PORTS = core_clk scen_clk

@@ -29,8 +29,10 @@ export PIN_NORTH = out_i* out_q* scan_out*
 export PDN_TCL = flow/esu_beam/pdn.tcl
 export PDN_PIN_LAYER = M7
 
-# scan: two chains stitched by placement
+# scan: two chains stitched by placement, the west and the east half of the flops
 export SCAN_CHAINS = 2
+export SCAN_CHAIN_CLOCKS = core_clk core_clk
+export SCAN_SPLIT = columns
 export SCAN_BAND = 10.8
 
 # placement
