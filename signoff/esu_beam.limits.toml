@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.033]
 [[goal]]
 figure = "bench_beam_msps"
 min = 900
+
+[[goal]]
+figure = "die_area_um2"
+min = 10620
+max = 10621
