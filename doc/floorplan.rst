@@ -82,6 +82,40 @@ The reference pins sit at the middle of the west edge, the link and
 ``scen_clk`` to the north of them and ``core_clk``, ``core_rst_n`` and scan
 to the south. Signals use M1 to M7.
 
+Utilization
+-----------
+
+The die utilization of the top (80.0% at placement) counts the eight
+partitions, so the top's own logic is measured region by region. A region's
+utilization is the standard-cell area placed in it over its free row area,
+which leaves out the partitions, their halos and the placement blockages.
+Taps count as cells, and a cell that straddles two regions is split by area.
+A placed layout has no fill, and fill and decaps would be left out.
+
+================ ============= ============== ============ ===========
+region           rows (um²)    cells (um²)    taps (um²)   utilization
+================ ============= ============== ============ ===========
+west region      9,416.9       2,477.9        83.1         26.3%
+center channel   2,898.0       460.9          6.5          15.9%
+north strip      2,898.0       27.3           6.5          0.9%
+south strip      2,898.0       28.5           6.5          1.0%
+east strip       2,598.2       180.2          65.8         6.9%
+column channels  no rows       0              0
+all regions      20,709.0      3,174.8        168.3        15.3%
+================ ============= ============== ============ ===========
+
+The figures are those of ``make check-floorplan`` on the placed layout built
+from commit ``d95997f``.
+
+No requirement sets a bound on these figures, so the bound is taken from
+placement. Global placement spreads the cells to a target density of
+``PLACE_DENSITY`` (0.55) in every bin, so a region whose mean is above 55% is
+denser than the target somewhere. Such a region has been filled past the
+target by a placement region or by repair after placement, and is too small
+for its logic. The check fails on a region above 55% and on any cell in a
+region without rows. The west region, which holds most of the top's logic, is
+at half the bound.
+
 Power
 -----
 

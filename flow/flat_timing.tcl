@@ -47,6 +47,7 @@ report_clock_skew -hold -digits 3
 report_clock_latency -digits 3
 
 # clock arrival at the registers of the top and of each partition
+set clock_levels [dict create]
 foreach clock [all_clocks] {
   set levels [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -62,6 +63,37 @@ foreach clock [all_clocks] {
     }
     puts [format "flat_timing: %s at %d registers of %s, arrival %.1f to %.1f, mean %.1f (ps)" [get_name $clock] \
       [llength $arrivals] $level [lindex $arrivals 0] [lindex $arrivals end] [expr {$sum / [llength $arrivals]}]]
+  }
+  dict set clock_levels [get_name $clock] $levels
+}
+
+# Insertion delay is the late arrival at the register clock pins, as the clocks
+# have no source latency, and skew is its spread over the group.
+dict for {clock levels} $clock_levels {
+  set top [expr {[dict exists $levels top] ? [dict get $levels top] : {}}]
+  set below {}
+  dict for {level arrivals} $levels {
+    if {$level ne "top"} {
+      lappend below {*}$arrivals
+    }
+  }
+  set groups [list top $top partitions $below]
+  if {[llength $top] && [llength $below]} {
+    lappend groups both [concat $top $below]
+  }
+  foreach {group arrivals} $groups {
+    if {![llength $arrivals]} {
+      continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set sum 0.0
+    foreach arrival $arrivals {
+      set sum [expr {$sum + $arrival}]
+    }
+    set low [lindex $arrivals 0]
+    set high [lindex $arrivals end]
+    puts [format "flat_clock: %s %s %s %s, %d registers, insertion delay %.1f to %.1f, mean %.1f, skew %.1f (ps)" \
+      $mode $corner $clock $group [llength $arrivals] $low $high [expr {$sum / [llength $arrivals]}] [expr {$high - $low}]]
   }
 }
 

@@ -425,6 +425,90 @@ def check_halos(checker, settings, design, sizes, partitions):
     checker.check(not intruders, f"no cell on a partition or in its halo of {halo_x} x {halo_y} um ({len(intruders)} found{': ' + ', '.join(intruders[:5]) if intruders else ''})")
 
 
+def top_regions(settings, core, size):
+    width, height = size
+    west = core[0] + float(settings["WEST_REGION_WIDTH"])
+    east = core[2] - float(settings["EAST_STRIP_WIDTH"])
+    south = core[1] + float(settings["EDGE_STRIP_HEIGHT"])
+    north = core[3] - float(settings["EDGE_STRIP_HEIGHT"])
+    channel = (south + height, south + height + float(settings["CENTER_CHANNEL"]))
+    pitch = width + float(settings["COLUMN_CHANNEL"])
+    columns = [(west + column * pitch + width, bottom, west + (column + 1) * pitch, top)
+               for column in range(3) for bottom, top in ((south, channel[0]), (channel[1], north))]
+    return {
+        "west region": [(core[0], core[1], west, core[3])],
+        "center channel": [(west, channel[0], east, channel[1])],
+        "north strip": [(west, north, east, core[3])],
+        "south strip": [(west, core[1], east, south)],
+        "east strip": [(east, core[1], core[2], core[3])],
+        "column channels": columns,
+    }
+
+
+def clipped(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+def free_row_area(design, boxes, blocked):
+    heights = sorted({y for x, y, end in design.rows})
+    pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0)
+    area = 0.0
+    for x, y, end in design.rows:
+        for box in boxes:
+            piece = (max(x, box[0]), max(y, box[1]), min(end, box[2]), min(y + pitch, box[3]))
+            if piece[2] - piece[0] <= 1e-6 or piece[3] - piece[1] <= 1e-6:
+                continue
+            spans = sorted((max(piece[0], other[0]), min(piece[2], other[2])) for other in blocked
+                           if overlap(piece, other))
+            covered = 0.0
+            reach = piece[0]
+            for low, high in spans:
+                covered += max(0.0, high - max(low, reach))
+                reach = max(reach, high)
+            area += (piece[2] - piece[0] - covered) * (piece[3] - piece[1])
+    return area
+
+
+def check_top_utilization(checker, settings, design, sizes, classes, core, partitions):
+    # Taps count as cells. Fill and decaps are left out as in the die utilization,
+    # and a placed layout has none anyway, since fill comes after routing.
+    regions = top_regions(settings, core, sizes[PARTITION_MASTER])
+    names = {name for name, component in partitions.values()}
+    blocked = list(design.blockages) + [box_of(component, sizes) for name, component in partitions.values() if component[2] is not None]
+    cells = []
+    for name, component in design.components.items():
+        master = component[0]
+        kind = classes.get(master, "")
+        if name in names or component[2] is None or master not in sizes:
+            continue
+        if kind.startswith(("CORE SPACER", "CORE ANTENNACELL")) or "FILLER" in master or "DECAP" in master:
+            continue
+        cells.append((box_of(component, sizes), kind.startswith("CORE WELLTAP")))
+
+    bound = 100.0 * float(settings["PLACE_DENSITY"])
+    print(f"  info  {'region':<16} {'rows um2':>10} {'cells um2':>10} {'taps um2':>10} {'utilization':>12}")
+    over = []
+    stray = []
+    totals = [0.0, 0.0, 0.0]
+    for region, boxes in regions.items():
+        rows = free_row_area(design, boxes, blocked)
+        area = sum(clipped(box, region_box) for box, tap in cells for region_box in boxes)
+        taps = sum(clipped(box, region_box) for box, tap in cells if tap for region_box in boxes)
+        totals = [total + value for total, value in zip(totals, (rows, area, taps))]
+        share = 100.0 * area / rows if rows > 0 else None
+        print(f"  info  {region:<16} {rows:10.1f} {area:10.1f} {taps:10.1f} {f'{share:.1f}%' if share is not None else 'no rows':>12}")
+        if share is None and area > 0:
+            stray.append(region)
+        elif share is not None and share > bound:
+            over.append(f"{region} {share:.1f}%")
+    rows, area, taps = totals
+    print(f"  info  {'all regions':<16} {rows:10.1f} {area:10.1f} {taps:10.1f} {100.0 * area / rows if rows > 0 else 0.0:11.1f}%")
+    checker.check(not over, f"every region of the top's own at most {bound:.0f}% utilized, as PLACE_DENSITY sets ({len(over)} over{': ' + ', '.join(over) if over else ''})")
+    checker.check(not stray, f"no cell in a region without rows ({len(stray)} found{': ' + ', '.join(stray) if stray else ''})")
+
+
 def check_top_pins(checker, settings, design):
     layer = settings["IO_PLACER_H"]
     clocks = shlex.split(settings["CLOCK_PORTS"])
@@ -679,6 +763,7 @@ def check_top(options, settings, sizes, classes):
         print(f"  info  placed utilization {utilization(placed, sizes, classes, core):.1f}%, partitions included")
         partitions = check_partitions(checker, settings, placed, sizes, shapes, core)
         check_halos(checker, settings, placed, sizes, partitions)
+        check_top_utilization(checker, settings, placed, sizes, classes, core, partitions)
         check_top_pins(checker, settings, placed)
         check_top_layers(checker, settings, placed)
         checker.check(bool(lengths), "partition chains traced in the partition's layout")
