@@ -54,7 +54,7 @@ export ROUTING_LAYER_ADJUSTMENT ?= 0.25
 export ROUTE_SLACK_TOLERANCE ?= 0
 export DETAILED_ROUTE_END_ITERATION ?= 64
 
-.PHONY: all kit synth floorplan place cts grt route fill final gds views image final-image census check-floorplan early versions clean FORCE
+.PHONY: all kit synth floorplan place cts grt route eco fill final gds views image final-image census check-floorplan early versions clean FORCE
 
 all: place image census check-floorplan final gds final-image views
 
@@ -91,7 +91,7 @@ $(RESULTS_DIR)/2_floorplan.odb: $(SUMS)/floorplan.sum
 place: $(RESULTS_DIR)/3_place.odb
 
 $(SUMS)/place.sum: $(RESULTS_DIR)/2_floorplan.odb FORCE
-	$(call checksum,$(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/2_floorplan.v $(LEVEL_INPUTS) $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl $(SCAN_STITCH_TCL) $(LAYOUT_SCRIPTS) $(FLOW_SETTINGS))
+	$(call checksum,$(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/2_floorplan.v $(LEVEL_INPUTS) $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) $(FLOW_SETTINGS))
 
 $(RESULTS_DIR)/3_place.odb: $(SUMS)/place.sum
 	@mkdir -p $(LOGS)
@@ -127,11 +127,25 @@ $(RESULTS_DIR)/5_2_route.odb: $(SUMS)/route.sum
 	@mkdir -p $(LOGS)
 	$(RUN_LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# engineering change on the routed design: repair where extracted timing or a
+# limit fails, else the routed design passes through unchanged; margins in ps
+export ECO_SETUP_MARGIN ?= 0
+export ECO_HOLD_MARGIN ?= 0
+
+eco: $(RESULTS_DIR)/5_3_eco.odb
+
+$(SUMS)/eco.sum: $(RESULTS_DIR)/5_2_route.odb FORCE
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/5_2_route.def $(LEVEL_INPUTS) $(SDC_FILE) flow/eco.tcl $(LAYOUT_TOOL_SETUP) $(CORNER_SCRIPTS) $(FLOW_SETTINGS),$(CORNERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(RESULTS_DIR)/5_3_eco.odb: $(SUMS)/eco.sum
+	@mkdir -p $(LOGS)
+	$(RUN_LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
 # filler cells
 fill: $(RESULTS_DIR)/6_1_fill.odb
 
-$(SUMS)/fill.sum: $(RESULTS_DIR)/5_2_route.odb FORCE
-	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/5_2_route.def $(LEVEL_INPUTS) flow/fill.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS))
+$(SUMS)/fill.sum: $(RESULTS_DIR)/5_3_eco.odb FORCE
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/5_3_eco.def $(LEVEL_INPUTS) flow/fill.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS))
 
 $(RESULTS_DIR)/6_1_fill.odb: $(SUMS)/fill.sum
 	@mkdir -p $(LOGS)
@@ -243,7 +257,7 @@ flat-timing: $(RESULTS_DIR)/6_final.odb $(FLAT_NETLISTS)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CORNERS), \
 	  MODE=$(mode) FLAT_CORNER=$(corner) FLAT_LIB_FILES="$(flat_library_$(corner))" FLAT_SPEF_FILES="$(flat_spef_$(corner))" \
 	    $(RUN_LAYOUT) flow/flat_timing.tcl > $(FLAT)/$(mode)_$(corner).log 2>&1 || status=1; \
-	  grep -h '^flat_timing:' $(FLAT)/$(mode)_$(corner).log || status=1;)) \
+	  grep -h -E '^flat_(timing|clock):' $(FLAT)/$(mode)_$(corner).log || status=1;)) \
 	exit $$status
 
 # each own check is seen to fail once on a broken input

@@ -2,7 +2,7 @@ set results $::env(RESULTS_DIR)
 set_thread_count $::env(NUM_CORES)
 
 source flow/read_corners.tcl
-read_db $results/5_2_route.odb
+read_db $results/5_3_eco.odb
 
 # every gap of every row gets a filler
 filler_placement $::env(FILL_CELLS)
