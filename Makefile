@@ -54,9 +54,9 @@ export ROUTING_LAYER_ADJUSTMENT ?= 0.25
 export ROUTE_SLACK_TOLERANCE ?= 0
 export DETAILED_ROUTE_END_ITERATION ?= 64
 
-.PHONY: all kit synth floorplan place cts grt route eco fill final gds views image final-image census check-floorplan early versions clean FORCE
+.PHONY: all kit synth floorplan place cts grt route eco fill final gds views handoff image final-image census final-census check-floorplan early versions clean FORCE
 
-all: place image census check-floorplan final gds final-image views
+all: place image census check-floorplan final gds final-image views handoff final-census
 
 # kit without SLVT
 kit: $(PLATFORM_DIR)/MANIFEST
@@ -178,8 +178,11 @@ view_corner_ss := slow
 view_corner_tt := typical
 view_corner_ff := fast
 
+VIEW_MODES := func shift
+
 views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).sdc \
-  $(foreach view,$(VIEW_NAMES),$(VIEWS)/$(DESIGN_NAME)_$(view).lib $(VIEWS)/$(DESIGN_NAME)_$(view).spef)
+  $(foreach view,$(VIEW_NAMES),$(VIEWS)/$(DESIGN_NAME)_$(view).lib $(VIEWS)/$(DESIGN_NAME)_$(view).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
 
 $(VIEWS)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/6_final.odb flow/abstract.tcl
 	@mkdir -p $(VIEWS)
@@ -196,6 +199,38 @@ $(VIEWS)/$(DESIGN_NAME).sdc: $(RESULTS_DIR)/6_final.sdc
 $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) flow/views.tcl $(CORNER_SCRIPTS)
 	@mkdir -p $(VIEWS)
 	CORNERS=$(view_corner_$*) VIEW_NAME=$* $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
+
+# constraints of each mode as the final database resolves them
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc): $(VIEWS)/$(DESIGN_NAME)_%.sdc: $(RESULTS_DIR)/6_final.odb $(SDC_FILE) flow/mode_sdc.tcl
+	@mkdir -p $(VIEWS)
+	CORNERS=slow MODE=$* $(RUN_LAYOUT) flow/mode_sdc.tcl 2>&1 | tee $(LOGS)/7_sdc_$*.log
+
+# hand-off copies: abstract, timing views and constraints, each with a header
+# naming what made it; sign-off compares the committed ones in handoff/ with these
+HANDOFF := $(RESULTS_DIR)/handoff
+HANDOFF_FILES := $(HANDOFF)/$(DESIGN_NAME).lef $(foreach view,$(VIEW_NAMES),$(HANDOFF)/$(DESIGN_NAME)_$(view).lib) \
+  $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc) $(HANDOFF)/$(DESIGN_NAME)_vt_census.txt
+made_by_lef := make views, flow/abstract.tcl, from the routed database
+made_by_lib = make views, flow/views.tcl, from the routed database with extracted parasitics, $(view_corner_$(1)) corner alone in its session
+made_by_sdc = make views, flow/mode_sdc.tcl, constraints/$(DESIGN_NAME).sdc in mode $(1) on the routed database
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/%.lef: $(VIEWS)/%.lef scripts/handoff_view.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff_view.py $< $@ --made-by "$(made_by_lef)"
+
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME)_%.lib scripts/handoff_view.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff_view.py $< $@ --made-by "$(call made_by_lib,$*)"
+
+$(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(VIEWS)/$(DESIGN_NAME)_%.sdc scripts/handoff_view.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff_view.py $< $@ --made-by "$(call made_by_sdc,$*)"
+
+$(HANDOFF)/$(DESIGN_NAME)_vt_census.txt: $(VIEWS)/vt_census.txt scripts/handoff_view.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff_view.py $< $@ --made-by "make final-census, scripts/vt_census.py, on the final netlist and layout"
 
 # picture of the placed partition
 image: $(RESULTS_DIR)/3_place.png
@@ -215,11 +250,25 @@ $(RESULTS_DIR)/6_final_small.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
 	IMAGE_DEF=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {printf "%.3f", ($$7 - $$3) / unit / 600}' $<) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/image.tcl 2>&1 | tee $(LOGS)/6_final_image_small.log
 
-# checks of the placed design
+# pictures for the run records: the routed top as drawn, the routed partition
+# at half size with 64 colours
+.PHONY: run-pictures
+run-pictures:
+	cp $(BUILD)/esu/6_final_small.png runs/esu_final.png
+	convert $(BUILD)/esu_beam/6_final_small.png -resize 50% -colors 64 runs/esu_beam_final.png
+
+# Vt census of every netlist and layout handed over: synthesized and placed,
+# then the final netlist and layout, whose census goes with the hand-off views
 census: $(RESULTS_DIR)/vt_census.txt
+final-census: $(VIEWS)/vt_census.txt
 
 $(RESULTS_DIR)/vt_census.txt: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/3_place.odb scripts/vt_census.py
 	python3 scripts/vt_census.py $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/3_place.def --json $(RESULTS_DIR)/vt_census.json | tee $@.new
+	mv $@.new $@
+
+$(VIEWS)/vt_census.txt: $(RESULTS_DIR)/6_final.odb scripts/vt_census.py
+	@mkdir -p $(VIEWS)
+	python3 scripts/vt_census.py $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def --json $(VIEWS)/vt_census.json | tee $@.new
 	mv $@.new $@
 
 check-floorplan: $(RESULTS_DIR)/3_place.odb
@@ -291,6 +340,8 @@ faults: $(RESULTS_DIR)/6_final.odb
 CALLER_ENV = env -i HOME="$$HOME" PATH="$$PATH" FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE"
 LEVEL_MAKE = $(CALLER_ENV) NUM_CORES=$(NUM_CORES) BUILD=$(BUILD) $(MAKE)
 SIGNOFF_RUN = $(CALLER_ENV) signoff run
+# RELEASE=1 holds both levels to the release bars, with nothing open
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
 # what CI runs on every landing: function, the partition through placement and
 # its equivalence to the RTL, the early sign-off of both levels and the floorplan check
@@ -307,9 +358,9 @@ ci:
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff:
 	$(LEVEL_MAKE) LEVEL=esu_beam all scan-flush reset-sim faults
-	$(SIGNOFF_RUN) signoff/esu_beam.toml --out $(BUILD)/signoff/esu_beam
+	$(SIGNOFF_RUN) signoff/esu_beam.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_beam
 	$(LEVEL_MAKE) LEVEL=esu all scan-flush
-	$(SIGNOFF_RUN) signoff/esu.toml --out $(BUILD)/signoff/esu
+	$(SIGNOFF_RUN) signoff/esu.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu
 	$(LEVEL_MAKE) LEVEL=esu flat-timing flat-timing-fault floorplan-fault
 
 versions:

@@ -39,6 +39,17 @@ are placed at a pitch of 0.34 by 0.08 um, because the kit's deck wants more
 room between them than the default array gives. Over the SRAMs a macro grid
 joins their M4 rails to M5.
 
+.. figure:: ../runs/esu_beam_final.png
+   :width: 240
+   :alt: routed partition with the SRAM column on the east edge
+
+   The routed partition (``make run-pictures``), north up. The three SRAMs
+   stand in the east column, with the history macro in the middle. Its
+   pins on the west edge are reached through the keep-out beside the
+   column, where the wires into the three macros crowd together. Clock,
+   reset and the broadcast bus enter on the south edge, and the beam outputs
+   leave on the north edge.
+
 Top
 ---
 

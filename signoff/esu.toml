@@ -29,6 +29,12 @@ model = ["tb/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.sv"]
 
+# hand-off views: abstract, timing views of each corner, constraints of each
+# mode and the final Vt census, committed and rebuilt by make
+[[rebuilt]]
+committed = "handoff/esu/*"
+built = "build/esu/handoff/*"
+
 [[inserted]]
 hold = { scan_en = 0, "g_beam*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

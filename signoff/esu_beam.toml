@@ -22,6 +22,12 @@ model = ["tb/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.sv"]
 
+# hand-off views: abstract, timing views of each corner, constraints of each
+# mode and the final Vt census, committed and rebuilt by make
+[[rebuilt]]
+committed = "handoff/esu_beam/*"
+built = "build/esu_beam/handoff/*"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

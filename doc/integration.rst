@@ -1,0 +1,423 @@
+Integration
+===========
+
+Upwelling-ESU is handed over as one hard block, ``esu``. It contains its
+own supply grid up to M9 and eight placed copies of the hardened beam
+partition ``esu_beam``. A chip places ``esu`` whole, connects its signal
+pins on the west and east edges and feeds its supplies from the bump array
+above it. The chip never connects a partition, but the partition's views are
+handed over with the top's, because the top's timing and layout are built
+on them. The function of each port is given in :doc:`interface`, and the
+derivation of the sizes below in :doc:`floorplan`.
+
+Sign-off figures on this page come from the sign-off run of commit
+``6112a6c`` (``make signoff`` from a clean checkout). Its design files equal
+those of the runs recorded in ``runs/signoff-final.rst``, whose figures are
+in ``runs/signoff.csv``. Pin places and sizes are read from the routed top
+(``build/esu/6_final.def``) and the two abstracts.
+
+Outline and pins
+----------------
+
+Positions are given in each level's own coordinates, with the origin at the
+lower left corner of the die.
+
+============ ================== ============= ============== ============= ====================
+level        die (um)           core margin   signal layers  supply pins   obstructed in LEF
+============ ================== ============= ============== ============= ====================
+``esu``      347.49 x 321.03    1.08 um       M1 to M7       M9            M1 to M9, whole die
+``esu_beam`` 73.386 x 144.72    1.08 um       M1 to M6       M7            M1 to M7, whole die
+============ ================== ============= ============== ============= ====================
+
+The abstract of ``esu`` obstructs M1 to M9 over the whole die, so no chip
+wiring can cross the block below the pad layer. Its M8 carries the supply
+straps over the partitions and thin ``VSS`` feeds in the west region, and
+its M9 the supply straps across the die.
+
+Every signal pin of ``esu`` is on M4, 0.084 um deep and 0.024 um wide, at
+the die edge and centred on an M4 track (0.048 um apart). Pins are listed
+from north to south, and y is the centre of the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins, north to south
+     - edge
+     - y (um)
+     - pitch (um)
+   * - ``scen_tx_valid``, ``scen_tx_ready``, ``scen_tx_last``,
+       ``scen_tx_data[31]`` to ``[0]``, ``scen_rx_valid``, ``scen_rx_ready``,
+       ``scen_rx_last``, ``scen_rx_data[31]`` to ``[0]``, ``scen_rst_n``,
+       ``scen_clk``
+     - west
+     - 237.132 to 168.972
+     - 0.96
+   * - ``ref_i[0]`` to ``[11]``, ``ref_q[0]`` to ``[11]``, ``ref_valid``
+     - west
+     - 165.132 to 155.916
+     - 0.384
+   * - ``core_clk``
+     - west
+     - 153.996
+     -
+   * - ``core_rst_n``, ``scan_en``, ``scan_in[0]`` to ``[3]``,
+       ``scan_out[0]`` to ``[3]``
+     - west
+     - 150.156 to 141.516
+     - 0.96
+   * - ``beam_out[0]`` to ``[223]``
+     - east
+     - 315.708 to 5.292
+     - 1.392
+
+``beam_out`` runs in bit order from north to south. Each beam takes 28
+adjacent pins, its I part first:
+
+====== ====================== ====================== ======================
+beam   I                      Q                      y (um), I[0] to Q[13]
+====== ====================== ====================== ======================
+0      ``beam_out[13:0]``     ``beam_out[27:14]``    315.708 to 278.124
+1      ``beam_out[41:28]``    ``beam_out[55:42]``    276.732 to 239.148
+2      ``beam_out[69:56]``    ``beam_out[83:70]``    237.756 to 200.172
+3      ``beam_out[97:84]``    ``beam_out[111:98]``   198.780 to 161.196
+4      ``beam_out[125:112]``  ``beam_out[139:126]``  159.804 to 122.220
+5      ``beam_out[153:140]``  ``beam_out[167:154]``  120.828 to 83.244
+6      ``beam_out[181:168]``  ``beam_out[195:182]``  81.852 to 44.268
+7      ``beam_out[209:196]``  ``beam_out[223:210]``  42.876 to 5.292
+====== ====================== ====================== ======================
+
+The partition's pins are on M5. Its inputs and ``status`` are on the south
+edge and its outputs on the north edge, all west of its SRAM column, with
+``core_clk`` and ``rst_n`` at the middle of the south edge. Its supply pins
+are M7 straps (0.544 um wide, each net every 10.8 um), which the top's M8
+straps cross.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, func
+     - period, shift
+     - enters ``esu``
+     - enters ``esu_beam``
+     - mean arrival, SS
+   * - ``core_clk``
+     - 1.111 ns
+     - 10 ns
+     - west edge, between the reference and reset pins
+     - south edge, x = 36.48 um
+     - 336 ps at the top's registers, 211 ps behind a partition's clock pin
+   * - ``scen_clk``
+     - 3.2 ns
+     - 10 ns
+     - west edge, south end of the link pins
+     - not used
+     - 113 ps
+
+``core_clk`` (900 MHz) clocks everything but the link's receiver and
+transmitter, which run on ``scen_clk`` (312.5 MHz). The two clocks are
+asynchronous, and no ratio between their frequencies is specified. The
+constraints set no clock groups. Each crossing (the link FIFOs' Gray
+pointers and words, and the request and acknowledge levels of the link
+handshake) is instead bounded by one ``core_clk`` period, counted without
+clock latency, with its hold check cut. Any other path between the
+clocks would therefore appear as a failing synchronous path.
+
+The mean arrival is the insertion delay from the clock pin to the level's
+registers at SS in the sign-off run. The top's tree balances its own
+registers against the partitions' clock pins. The Liberty views give the
+insertion delay at each corner (minimum and maximum clock tree path), so
+that the chip's tree can be balanced against the block.
+
+The constraints of both levels assume the following margins. SDC values are
+in ps, since the RVT libraries, read first, set the units.
+
+================================ ======================= ======================================
+item                             value                   applies to
+================================ ======================= ======================================
+setup uncertainty                33 ps                   every clock, both modes, both levels
+hold uncertainty                 8 ps                    every clock, both modes, both levels
+cell and net derate              0.95 early, 1.05 late   every cell and net
+SRAM cell derate                 0.90 early, 1.10 late   the fakeram cells, in the partition's
+                                                         constraints and in flat timing
+================================ ======================= ======================================
+
+The SRAMs take twice the general derate because their views are typical
+only (see below).
+
+Resets
+------
+
+=============== ============ ============================ ==========================================
+reset           clock        minimum assertion            path
+=============== ============ ============================ ==========================================
+``core_rst_n``  ``core_clk`` 4 cycles (4.44 ns)           two-stage synchronizer, then a register in
+                                                          each column to the partitions' ``rst_n``
+``scen_rst_n``  ``scen_clk`` 3 cycles (9.6 ns)            two-stage synchronizer
+=============== ============ ============================ ==========================================
+
+Both resets are active low and may be asserted and released at any time.
+Each is sampled by two flops of its own domain and used synchronously behind
+them, so its clock must run while it is low. The minimum lengths cover the
+synchronizer, the partitions' reset register and one edge behind an open
+clock gate, as the specification derives them.
+
+No order of release is required. The link handshake clears the FIFO
+pointers whichever reset comes first and however the two overlap, and the
+bench run ``reset_both`` covers offsets of -12 to +12 cycles between them.
+A maximum assertion length and a power-up sequence are not specified.
+
+When ``core_rst_n`` is low from cycle a, ``beam_out`` is 0 from cycle a + 6.
+After a core reset the partitions clear their target lists for 256 cycles,
+and list writes from the link wait until they are done. After a scenario
+reset ``scen_rx_ready`` stays low until the handshake completes.
+
+The reset pins have an input delay of 0 and are bounded by one ``core_clk``
+period without clock latency. Their hold check is cut.
+
+Power
+-----
+
+The block has two supply nets, ``VDD`` and ``VSS``. Their pins are the M9
+straps of the top, which run over the full height of the die.
+
+================================ ==============================================
+item                             value
+================================ ==============================================
+strap width                      1.6 um
+strap pitch                      6.25 um for each net, the two nets alternating
+first strap centre               ``VDD`` x = 3.432 um, ``VSS`` x = 6.557 um
+straps                           55 of each net
+bump pitch                       50 um in both directions
+bump pad                         16 um
+first ``VDD`` bump centre        (11.245, 10.515) um from the block's origin
+``VSS`` bumps                    25 um from the ``VDD`` bumps in x and in y
+bumps whose pad lies on the die  49 ``VDD``, 42 ``VSS``
+================================ ==============================================
+
+The bump array is centred on the die, and two straps of a pad's own net lie
+wholly under every pad. The chip's bumps must sit on these centres. The
+drop analysis feeds each net at four points along each of the two straps
+under every pad (``scripts/bump_sources.py`` prints them for
+``signoff/esu.toml``) and takes these points as ideal supplies, so drop in
+the bumps, the package and anything above M9 is not in the figures below.
+
+Inside the block, M8 straps over each partition join its M7 supply pins to
+M9, and the top's own rails are fed by via stacks straight from M9. The
+west region lies under ``VDD`` bumps only, so M8 wires on its ``VSS``
+rails tie them to the nearest fed ``VSS`` strap.
+
+The static drop is shared out between the levels. The measured drop is the
+worst cell of each rail in the sign-off run, in percent of the typical
+supply.
+
+=============== ========= ========= ========= ===============================================
+level           budget    ``VDD``   ``VSS``   worst cell
+=============== ========= ========= ========= ===============================================
+``esu_beam``    0.5%      0.383%    0.414%    clock buffer of SRAM bank A, both rails
+``esu``         2.0%      1.738%    0.906%    ``core_clk`` buffer in the east strip (``VDD``),
+                                              clock root at the west edge (``VSS``)
+both levels     2.5%      2.12%     1.32%
+=============== ========= ========= ========= ===============================================
+
+Every drop figure is an estimate, since it rests on the SRAMs' typical-only
+views and stated powers.
+
+Port budgets
+------------
+
+Every port budget is counted from the mean clock arrival at the level's
+registers, not from the clock pin. The constraints take as reference the
+register clock pin nearest that mean, and the written SDC of each mode names
+it. An input delay is thus the latest time at which data may reach the pin
+after the clock edge has reached the block's registers. Every minimum input
+and output delay is 0.
+
+Top, maximum delays in func mode:
+
+================================================== ============ ============ ============
+ports                                              clock        input (ns)   output (ns)
+================================================== ============ ============ ============
+``ref_valid``, ``ref_i``, ``ref_q``                ``core_clk`` 0.722
+``beam_out``                                       ``core_clk``              0.5
+every ``scen_rx_*`` and ``scen_tx_*`` port         ``scen_clk`` 1.44         1.44
+``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``   ``core_clk`` 0.5555       0.5555
+``scan_in[3]``, ``scan_out[3]``                    ``scen_clk`` 1.6          1.6
+================================================== ============ ============ ============
+
+In shift mode every top port gets half the shift period. The resets are
+constrained as given under Resets.
+
+The partition gives every input but ``core_clk`` and every output 65% of the
+period outside and 35% inside, in both modes (0.722 ns and 0.389 ns in
+func).
+
+Both levels drive every input with ``BUFx4_ASAP7_75t_R`` and load every
+output with 5 fF. The sign-off configurations (``signoff/esu.limits.toml``
+and ``signoff/esu_beam.toml``) hold the partition's budget, the top's
+reference, beam and link budgets, the driver and the load as above. For
+every other top port they give 0.555 ns in func mode, and 5 ns to every top
+port in shift.
+
+The budgets, the driver and the load are carried by the SDC of each mode
+(``handoff/<level>_func.sdc`` and ``handoff/<level>_shift.sdc``). The
+Liberty views carry none of them. They are written in func mode without the
+driver and give the block's own arcs, which are setup and hold at each
+input, clock to output as a function of load, and the insertion delay.
+``scan_en`` has no arc in them, because func mode holds it low, so a
+chip-level timing run of the shift mode needs the netlists and parasitics
+for it.
+
+Scan
+----
+
+Every flop of both levels is a scan flop. ``scan_en`` selects shift and
+drives the test enable of every clock gate, so that all gates are open
+while it is high. It has a buffer tree at each level. In func mode the
+constraints hold it at 0. In shift mode both clocks run at the shift period
+given under Clocks, and both must run while the chains shift. The
+constraints define no other mode.
+
+Each partition has two chains of 2,004 flops on ``core_clk``, from
+``scan_in[1:0]`` on its south edge to ``scan_out[1:0]`` on its north edge,
+neither inverting. The top has four chains. Three join the top's
+``core_clk`` flops with the partitions' chains column by column, north
+partition first, and the fourth holds only the ``scen_clk`` flops, so that
+no chain mixes clocks.
+
+===== =============================== ============ ========= ================================================== ===========
+chain ports                           clock        flops     contents, from ``scan_in``                         inverting
+===== =============================== ============ ========= ================================================== ===========
+0     ``scan_in[0]``, ``scan_out[0]`` ``core_clk`` 12,024    beams 0, 4 and 1, both chains of each              no
+1     ``scan_in[1]``, ``scan_out[1]`` ``core_clk`` 11,877    928 top flops, beams 5 and 2, chain 0 of beam 6,   yes
+                                                             929 top flops
+2     ``scan_in[2]``, ``scan_out[2]`` ``core_clk`` 11,729    854 top flops, chain 1 of beam 6, beams 3 and 7,   yes
+                                                             855 top flops
+3     ``scan_in[3]``, ``scan_out[3]`` ``scen_clk`` 996       the top's ``scen_clk`` flops                       no
+===== =============================== ============ ========= ================================================== ===========
+
+An inverting chain shows at ``scan_out`` the complement of the bit shifted
+in. The lengths and polarities are counted in the signed-off netlists, and
+the scan flush of the sign-off run passes on every chain at both levels.
+
+Ten lockup latches (``DLLx1_ASAP7_75t_R``, named ``scan_lockup_*``) sit
+wherever a chain passes between the top's clock arrival and a partition's.
+Each is open while ``core_clk`` is low and holds the bit for half a cycle,
+so the skew between the two trees cannot break hold in shift. The level of
+the reset pins during shift and capture is not specified.
+
+SRAM views
+----------
+
+Each partition contains three SRAM macros of the kit, 24 in the block.
+
+=================== ===================================== ======== ============= ================
+macro               instances in ``esu_beam``             count    size (um)     power for drop
+=================== ===================================== ======== ============= ================
+``fakeram_256x64``  ``u_target_list.u_bank_a.u_macro``,   2        16.72 x 42    4.0 mW
+                    ``u_target_list.u_bank_b.u_macro``
+``fakeram7_256x32`` ``u_history.u_memory.u_macro``        1        8.36 x 42     2.5 mW
+=================== ===================================== ======== ============= ================
+
+The kit gives each macro a single Liberty view at typical conditions, which
+every corner reads. The slack of every path that starts or ends at an SRAM
+is therefore an estimate, and so are the static drop, which uses the powers
+stated above, and the power figures. In the sign-off run's workload at TT a
+partition draws 25.7 mW and the block 214.3 mW, of which 205.9 mW is the
+eight partitions (estimates).
+
+The kit has no layout for the fakeram macros. They are empty cells in the
+GDS of both levels, and sign-off's DRC and LVS treat them as black boxes at
+their LEF pins. A memory that replaces them has to bring its own layout and
+its own timing and power views.
+
+The kit also has no antenna rules, so antenna was not checked at either
+level. DRC was judged on the windows that sign-off draws, 36 of 120 in the
+partition and 231 of 1,155 at the top.
+
+Kit without SLVT
+----------------
+
+The block uses only the RVT and LVT cells of ASAP7. ``scripts/kit_setup.py``
+copies the platform (``$FLOW_HOME/platforms/asap7``) and the kit's netlists
+(``$PDK_ROOT/asap7/netlist``) into ``build/kit/``, leaving out every SLVT
+file and the SLVT macros of each LEF. It fails if an SLVT cell is left in
+any Liberty, LEF, CDL or SPICE file, and writes ``MANIFEST`` (a checksum of
+each file copied) and ``DROPPED`` (what it left out). Every view of both
+levels is made from this copy, and ``make kit`` redoes it whenever the
+script or a file of the platform changes. The Vt census of the final
+layouts counts no SLVT instance at either level, and an RVT share of 78.3%
+in the partition and 84.1% at the top.
+
+Views and rebuilding
+--------------------
+
+The folder ``handoff/`` holds the committed views of both levels. The
+layout, the netlists and the parasitics are build outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - committed
+   * - ``handoff/<level>.lef``
+     - abstract
+     - yes
+   * - ``handoff/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of each corner, from the routed layout with extracted
+       parasitics
+     - yes
+   * - ``handoff/<level>_func.sdc``, ``_shift.sdc``
+     - constraints of each mode, read on the routed layout
+     - yes
+   * - ``handoff/<level>_vt_census.txt``
+     - Vt census of the final netlist and layout
+     - yes
+   * - ``build/<level>/6_final.gds``
+     - layout, the top's with the partition's merged in
+     - no
+   * - ``build/<level>/6_final.def``
+     - routed layout
+     - no
+   * - ``build/<level>/6_final.v``
+     - netlist, also copied to ``views/<level>.v``
+     - no
+   * - ``build/<level>/views/<level>_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics
+     - no
+
+The corners are those of the kit's libraries:
+
+====== ============ =============
+view   supply       temperature
+====== ============ =============
+SS     0.63 V       100 °C
+TT     0.70 V       25 °C
+FF     0.77 V       0 °C
+====== ============ =============
+
+Each Liberty view is written in a session of its own corner. ASAP7 has one
+RC rule set, so the three SPEF files hold the same extraction.
+
+======================================== =====================================================
+command                                  result
+======================================== =====================================================
+``make kit``                             the kit copy without SLVT in ``build/kit/``
+``make``                                 partition routed, its GDS and views
+``make LEVEL=esu``                       top routed on the partition's views, its GDS and views
+``make views``, ``make LEVEL=esu views`` the views of one level from its routed layout
+``make handoff``, ``make final-census``  the hand-off copies and the final Vt census
+``make LEVEL=esu flat-timing``           flat timing of both levels in every mode at SS and FF
+``make signoff``                         both levels from a clean checkout, sign-off and the
+                                         project's own checks
+======================================== =====================================================
+
+The partition must be built before the top. Without the partition's own
+views, ``make LEVEL=esu`` writes stand-in views from the partition's placed
+layout into ``build/esu/views/``. Their figures are estimates, and they are
+never handed over. The views in ``handoff/`` are the copies that a rebuild
+from a clean checkout writes into ``build/<level>/handoff/``.
