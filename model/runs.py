@@ -52,8 +52,9 @@ def run_workload():
 
 
 def run_delays():
-    case = opening("delays", 9700, "Targets at delay 0, at small and fractional delays, across history word "
-                   "boundaries and at D_MAX, with one beyond D_MAX and a fifth target setting OVERFLOW.", 12)
+    case = opening("delays", 16400, "Targets at delay 0, at small and fractional delays, across history word "
+                   "boundaries and at D_MAX, with one beyond D_MAX and a fifth target setting OVERFLOW, then a "
+                   "slope estimate with bits below bit 10 (GK 28) and targets whose k*d has bit 10 set.", 12)
     case.chirp(40, 1000, **SWEEP)
 
     tables = {
@@ -81,6 +82,21 @@ def run_delays():
     for k in range(3):
         case.chirp(first + spacing * k, 700, **SWEEP)
     case.status_read(BEAM_STATUS, first + spacing * 3 - 400, wait=True)
+
+    # slope estimate with low bits
+    # GK 28 makes bit 9 the lowest bit of the estimate that the first chirp
+    # leaves. Every target of beam 7 has bit 10 of k*d set for the second
+    # chirp, and each echo has one sample where dropping that bit of kd >>> 4
+    # from F0 moves the table index.
+    t = first + spacing * 3 - 200
+    case.config_write(LOOP_GAIN, 0x001C0A04, t)
+    fine = [(20494, -550, 536), (15454, 2118, 797), (21326, -2365, 188), (9774, -2874, 2396)]
+    for index, (delay, doppler, phase) in enumerate(fine):
+        case.list_write(7, index, entry(delay, doppler, phase, 1000), t)
+    case.commit(7, t)
+    case.config_write(BEAM_ENABLE, 0xFF, t)
+    end = case.chirp(t + 400, 1500, **SWEEP)
+    case.chirp(end + 300, 3000, **SWEEP)
     return case
 
 
