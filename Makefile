@@ -271,6 +271,8 @@ $(VIEWS)/vt_census.txt: $(RESULTS_DIR)/6_final.odb scripts/vt_census.py
 	python3 scripts/vt_census.py $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def --json $(VIEWS)/vt_census.json | tee $@.new
 	mv $@.new $@
 
+# The top's check also reads the routed layout where one exists, so make
+# signoff runs it again once the top is routed.
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --config flow/$(LEVEL)/config.mk --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --floorplan $(RESULTS_DIR)/2_floorplan.def --placed $(RESULTS_DIR)/3_place.def$(if $(PARTITION_NETLIST), \
@@ -361,7 +363,7 @@ signoff:
 	$(SIGNOFF_RUN) signoff/esu_beam.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_beam
 	$(LEVEL_MAKE) LEVEL=esu all scan-flush
 	$(SIGNOFF_RUN) signoff/esu.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu
-	$(LEVEL_MAKE) LEVEL=esu flat-timing flat-timing-fault floorplan-fault
+	$(LEVEL_MAKE) LEVEL=esu flat-timing flat-timing-fault floorplan-fault check-floorplan
 
 versions:
 	$(TOOL_VERSIONS)
