@@ -166,6 +166,70 @@ checks are named as the sign-off command names them.
        takes it up to its last word and drops it without a response.
      - run ``reset_core +seed=36`` (a packet cut by the reset)
 
+Implementation review
+---------------------
+
+The design as first signed off was read again for what a chip team receives
+with it. Each finding names the case, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The Vt census read only the synthesized netlist and the placed layout.
+       The clock tree, hold repair (915 buffers in the partition) and route
+       repair add cells after that, so the RVT shares quoted for the final
+       layouts came from no census run.
+     - medium
+     - ``make all`` also takes the census of the final netlist and layout of
+       each level, and the result goes into the hand-off folder.
+     - ``make final-census`` at both levels, in ``make signoff``
+   * - I2
+     - Two partition mutants survived every run: the seed multiplier's F0
+       operand with bit 10 of the product dropped (24), and the length
+       word's age condition stuck at 1 (98), which writes a length word that
+       arrives before ``LOAD_AGE`` straight into the lanes' length.
+     - medium
+     - Mutant 24 changes F0 only for slope estimates with bits below bit
+       10, which the reset gains never leave, so the ``delays`` run gained a
+       chirp at GK = 28 with targets whose k*d sets bit 10. Mutant 98 writes
+       the length early only while every lane is stopped (from age 1 to
+       ``LOAD_AGE``, as the specification's lane-time rule gives), and both
+       designs load the same length at ``LOAD_AGE``, so no output can differ.
+     - mutants check of the release run (24 caught); mutant 98 rests on
+       this reading until a proof closes it
+   * - I3
+     - The top's utilization in the sign-off table counts the eight
+       partitions, so it says nothing of the top's own logic, and the clock's
+       insertion delay and skew across the hierarchy were not given.
+     - low
+     - The floorplan check measures each of the top's own regions from the
+       placed layout and fails above the placement density. Flat timing
+       reports insertion delay and skew for the top's and the partitions'
+       registers at SS and FF.
+     - floorplan check and flat timing, in ``make signoff``
+   * - I4
+     - The scan stitching was written twice, once for each level.
+     - low
+     - One script, with the chain clocks, the split and the partition
+       segments in each level's settings.
+     - placed layouts of both levels byte-identical to those before; scan
+       flush and the floorplan check's chain test
+   * - I5
+     - Only the top's layout picture was committed, so the partition's SRAM
+       column, pin edges and the wiring at the history macro's pins could not
+       be seen without a build.
+     - low
+     - ``make run-pictures`` writes a small picture of the routed partition
+       to ``runs/``, shown in :doc:`floorplan`.
+     - the release build
+
 Known weaknesses
 ----------------
 
@@ -181,7 +245,7 @@ reasoning. None is fixed yet; each is stated with its effect.
      - effect and reason for no fix yet
    * - W1
      - With ``ALT`` set right after reset, the first down chirp starts from
-       est1 = 0. The loop cannot pull in (755 samples with |e| >= 1/4
+       est1 = 0. The loop cannot pull in (755 samples with ``|e| >= 1/4``
        cycle), and because the rotating error keeps passing through the good
        band, the bad count never reaches 256 and the loop never returns to
        ACQUIRE.

@@ -10,11 +10,12 @@ handed over with the top's, because the top's timing and layout are built
 on them. The function of each port is given in :doc:`interface`, and the
 derivation of the sizes below in :doc:`floorplan`.
 
-Sign-off figures on this page come from the sign-off run of commit
-``6112a6c`` (``make signoff`` from a clean checkout). Its design files equal
-those of the runs recorded in ``runs/signoff-final.rst``, whose figures are
-in ``runs/signoff.csv``. Pin places and sizes are read from the routed top
-(``build/esu/6_final.def``) and the two abstracts.
+Sign-off figures on this page come from the release run of commit
+``120fd50`` (``make signoff RELEASE=1`` from a clean checkout, recorded in
+``runs/release-1.0.rst``). Its layouts equal those of the runs recorded in
+``runs/signoff-final.rst``, whose figures are in ``runs/signoff.csv``. Pin
+places and sizes are read from the routed top (``build/esu/6_final.def``)
+and the two abstracts.
 
 Outline and pins
 ----------------
@@ -263,7 +264,7 @@ every other top port they give 0.555 ns in func mode, and 5 ns to every top
 port in shift.
 
 The budgets, the driver and the load are carried by the SDC of each mode
-(``handoff/<level>_func.sdc`` and ``handoff/<level>_shift.sdc``). The
+(``handoff/<level>/<level>_func.sdc`` and ``_shift.sdc``). The
 Liberty views carry none of them. They are written in func mode without the
 driver and give the block's own arcs, which are setup and hold at each
 input, clock to output as a function of load, and the insertion delay.
@@ -364,17 +365,17 @@ layout, the netlists and the parasitics are build outputs.
    * - file
      - content
      - committed
-   * - ``handoff/<level>.lef``
+   * - ``handoff/<level>/<level>.lef``
      - abstract
      - yes
-   * - ``handoff/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - ``handoff/<level>/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing model of each corner, from the routed layout with extracted
        parasitics
      - yes
-   * - ``handoff/<level>_func.sdc``, ``_shift.sdc``
+   * - ``handoff/<level>/<level>_func.sdc``, ``_shift.sdc``
      - constraints of each mode, read on the routed layout
      - yes
-   * - ``handoff/<level>_vt_census.txt``
+   * - ``handoff/<level>/<level>_vt_census.txt``
      - Vt census of the final netlist and layout
      - yes
    * - ``build/<level>/6_final.gds``

@@ -25,6 +25,10 @@ whole sign-off, run 1               esu       sign-off   +0.082 0      +0.010  0
 whole sign-off, run 2, west feed    esu       sign-off   +0.081 0      +0.009  0         0     3,096        ``esu-grid-west-feed.rst``
 final, partition (PASS)             esu_beam  sign-off   +0.068 0      +0.011  0         0     3,809        ``signoff-final.rst``
 final, top (PASS)                   esu       sign-off   +0.081 0      +0.009  0         0     3,096        ``signoff-final.rst``
+ECO, hold margin 15 ps              esu_beam  ECO        +0.058 0      +0.016  n/a       0     n/a          ``eco-stage.rst``
+ECO, setup margin 90 ps             esu       ECO        +0.102 0      +0.010  n/a       0     n/a          ``eco-stage.rst``
+release 1.0, partition (PASS)       esu_beam  sign-off   +0.068 0      +0.011  0         0     3,809        ``release-1.0.rst``
+release 1.0, top (PASS)             esu       sign-off   +0.081 0      +0.009  0         0     3,096        ``release-1.0.rst``
 =================================== ========= ========== ====== ====== ======= ========= ===== ============ ==============================
 
 Overflow at the top's global route is the count of over-full edges against
