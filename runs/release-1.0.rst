@@ -165,8 +165,8 @@ Not checked
 -----------
 
 The drc check ran the deck on the windows it draws (36 of 120 in the
-partition, 231 of 1,155 at the top); three more draws of the partition
-(``--seed`` 1, 2 and 3, on the same layout in the working build) were also
-clean. The ``rtl`` check rests 559 compare points of the partition and 133 of
+partition, 231 of 1,155 at the top). More draws on the same layouts in the
+working build (``--seed`` 1, 2 and 3 for the partition, 1 and 2 for the top)
+were also clean; which windows the draws share was not counted. The ``rtl`` check rests 559 compare points of the partition and 133 of
 the top on 20,000 random cycles rather than a proof. The kit has no antenna
 rules and no layout for the fakeram macros.
