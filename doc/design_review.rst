@@ -202,8 +202,10 @@ with it. Each finding names the case, the fix and the run that covers it.
        the length early only while every lane is stopped (from age 1 to
        ``LOAD_AGE``, as the specification's lane-time rule gives), and both
        designs load the same length at ``LOAD_AGE``, so no output can differ.
-     - mutants check of the release run (24 caught); mutant 98 rests on
-       this reading until a proof closes it
+     - mutants check of the release run (24 caught); ``make -f
+       tests/formal/formal.mk prove-survivors`` proves 98 and the clock gate
+       mutants 10, 97 and top 23 equivalent. Mutant 103 is argued, not
+       proved (``runs/README.rst``)
    * - I3
      - The top's utilization in the sign-off table counts the eight
        partitions, so it says nothing of the top's own logic, and the clock's

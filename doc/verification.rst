@@ -68,7 +68,9 @@ run           purpose
 ============= ==============================================================
 workload      every lane of every beam active over several chirps; prints
               ``FIGURE beam_msps`` and ``FIGURE active_targets``
-delays        targets at d = 0, small, fractional and ``D_MAX`` (R1)
+delays        targets at d = 0, small, fractional and ``D_MAX`` (R1); a
+              slope estimate with bits below bit 10 (GK 28) against
+              targets whose k*d sets bit 10
 chirps        first samples, alternating up and down chirps with ALT, the
               step limit (R8, R9); acquisition from 45 MHz after reset;
               step sums just past the limit on either side; a zero-beat
@@ -89,3 +91,16 @@ reset_core    the same with ``+seed=36``: random link gaps and back-pressure,
 +seed=36      and a request packet cut by the core reset
 link +seed=2  the link run with random gaps and back-pressure both ways
 ============= ==============================================================
+
+Mutants
+-------
+
+The sign-off's mutant check runs the bench against single-bit faults drawn
+from the RTL. A surviving mutant is answered by a bench case that catches it
+or, where no input in the specified ranges can show it, by an equivalence
+proof of the mutated partition against the original at every output. The
+proofs are in ``tests/formal`` and run with
+``make -f tests/formal/formal.mk prove-survivors``, which fails on any proof
+that is not decided and also requires a control mutant to come out not
+equivalent. ``runs/README.rst`` lists the survivors of the last run with
+their answers.

@@ -58,19 +58,75 @@ planted fault: no list clearing             six runs fail (false echoes), as req
 Surviving mutants
 -----------------
 
-The final runs left these survivors, each read against the RTL:
+With the slope case in ``delays``, ``signoff run signoff/esu_beam.toml --only
+mutants`` catches 28 of 30 and 17 of 20 at the partition (partition 24 is now
+caught), and ``signoff run signoff/esu.toml --only mutants`` 29 of 30 and 20
+of 20 at the top, with one more of each proved equivalent as before. The
+survivors and their answers:
 
-* Clock gate ``~rst_n`` inverted or stuck (partition 10, 97 and 103, top 23):
-  the gate then fails to open during reset. No register behind a lane's or
-  the seed multiplier's gate has a reset, the lane's ``active`` flag that
-  mutes its output is on the free clock, and every gated register is loaded
-  again before its next use, so no output can change.
-* Partition 12, ``delay_count[20]`` stuck in the count's hold: the hold acts
-  only after 65,536 lane times without a length word, which needs a chirp
-  longer than the specification's range of 65,535 samples.
-* Partition 24, bit 10 of the seed multiplier's product in the F0 operand:
-  an error of 2^-42 cycle per sample, which moves a table index only a few
-  times even over a 65,535-sample chirp, and only for slopes whose low bits
-  the tracker does not produce at the reset gains.
-* Partition 98 (control), the length word's age condition stuck at 1: not
-  yet explained by a test; the control draw passes with 17 of 20.
+======================= ============================================ =========================================
+mutant                  change                                       answer
+======================= ============================================ =========================================
+partition 24            F0 gains 2^-42 cycle per sample when bit 10  caught by ``delays``
+                        of k*d is set, which needs a slope estimate
+                        with a set bit at or below bit 10 (GK of 26
+                        or more)
+partition 98 (control)  a length word that arrives before LOAD_AGE   proved equivalent, ``beam-98``
+                        is written into the lanes' length at once
+partition 10, top 23    a lane's front gate stays open whenever      proved equivalent, ``beam-10`` and
+                        reset is released                            ``top-23``
+partition 97 (control)  a lane's front gate stays shut during reset  proved equivalent, ``beam-97``
+partition 103 (control) the seed gate stays shut during reset        read against the RTL, not proved
+partition 12            the delay count no longer holds at 2^20      outside the specified chirp lengths
+======================= ============================================ =========================================
+
+In ``delays``, GK 28 leaves bit 9 as the lowest set bit of the first chirp's
+slope estimate, and each of the four targets of beam 7 on the second chirp
+has one echo sample whose table index moves when bit 10 of k*d is lost. The
+run fails in those four cycles with the mutant and passes on the RTL.
+
+Mutant 98 only changes where a length word goes that arrives between a chirp
+start and LOAD_AGE. The lanes of the chirp before have stopped at STOP_AGE,
+one cycle after the start (lane time s' - s - L_SEED in the specification),
+and the lanes of the new chirp take the held length at LOAD_AGE, so no active
+lane reads the length while the two versions differ.
+
+The clock gate mutants change only registers that are loaded again before
+use. Behind a lane's front gate there is no reset: the delay count and
+amplitude load at start_load, the accumulator at phase_load, and each history
+word by a read of the lane's own slot before the lane reaches it. Behind the
+seed gate, ``issuing`` is already low whenever the gate is shut (it ends at
+age 30, the gate closes at 31), ``seed_valid`` is cleared at the next start
+before start_load reads it, and the multiplier's pipeline is flushed four
+issues into the next run. The lane proofs hold for partition inputs whose
+bc_start pulses are at least 64 cycles apart, as CHIRP_MIN ensures, because
+with bc_start held high a lane stays active without reading the history. For
+mutant 103 the same flow proves the lemmas (the issue slot against the age,
+the entry timing), but the correspondence gave no result in 40 minutes. The
+multiplier's pipeline registers are equal only while a run is issuing, and
+that condition has to pass through the 48 by 5 bit products. Mutant 103
+would also show from a power-up state with ``issuing`` set at an age of 31
+or more, which its reset does not clear; the proofs start from all registers
+at zero, as the sign-off's own proofs do, and no bench run chooses its
+power-up state.
+
+The proofs are in ``tests/formal``. Both copies are flattened, a register
+behind a clock gate loads on the free clock when the gate's ENA or SE is
+high, and the SRAMs are cut at their pins, which are compared while the
+macro uses them. Lemmas about the original (lanes idle from age 2 to
+LOAD_AGE, the timer and delay count after start_load, a fresh history word
+whenever a lane is live) are proved one by one and then constrain the signal
+correspondence of the two copies. Inside the mutated copy each register that
+may differ is read as the original's value under the condition that its
+helper pair proves equal, which carries the equality through the lanes'
+arithmetic. The control mutant, the history word gate held
+open, goes through a lane proof's lemmas and substitutions and must come out
+not equivalent. ``make -f tests/formal/formal.mk prove-survivors -j 5``, on
+the sources committed with this text (after the release run), took 642 s: ``beam-98`` 260 s, ``beam-10`` 642 s, ``beam-97`` 595 s, ``top-23``
+626 s and the control 491 s.
+
+Mutant 12 needs a lane that is active without a length at a delay count of
+2^20, that is 65,536 lane times. A chirp in the specified range has at most
+65,535 samples and its length reaches the partition at least 24 cycles before
+a lane needs it, so the lane ends at t = 16*len, at most 2^20 - 16. Only a
+longer chirp shows it.

@@ -1,0 +1,426 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+DESIGN = ROOT / "designs" / "esu_beam.json"
+TOP = "esu_beam"
+GATE = "ICGx1_ASAP7_75t_R"
+LANES = 5
+
+
+# yosys and abc
+
+def run(command, log, cwd, timeout):
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(command, cwd=cwd, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return None
+    if result.returncode:
+        sys.exit(f"{command[0]} failed, see {log}")
+    return Path(log).read_text()
+
+
+def yosys(script, work, name):
+    (work / f"{name}.ys").write_text(script)
+    run(["yosys", "-q", "-l", f"{name}.log", "-s", f"{name}.ys"], work / f"{name}.out", work, 3600)
+
+
+def abc(commands, work, name, timeout):
+    text = run(["yosys-abc", "-c", "; ".join(commands)], work / f"{name}.log", work, timeout)
+    if text is None:
+        return "undecided (time limit)"
+    if re.search(r"Networks are equivalent|^UNSATISFIABLE|Property proved", text, re.M):
+        return "equivalent"
+    if re.search(r"Networks are not equivalent|NOT EQUIVALENT|^SATISFIABLE|was asserted in frame", text, re.M):
+        return "not equivalent"
+    return "undecided"
+
+
+def build_base(work):
+    files = [str(ROOT / f) for f in json.loads(DESIGN.read_text())["files"]]
+    yosys(f"""read_slang --top {TOP} --ignore-assertions -I{ROOT / 'rtl'} {HERE / 'cells.sv'} {' '.join(files)}
+hierarchy -top {TOP}
+proc
+flatten
+memory
+opt_clean
+write_rtlil base.il
+write_json base.json
+""", work, "base")
+    return json.loads((work / "base.json").read_text())["modules"][TOP]
+
+
+# mutation sites
+
+def drivers(module):
+    table = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    table[bit] = name
+    return table
+
+
+def locate(module, mutation):
+    cells = module["cells"]
+    if mutation[0] == "src":
+        _, kind, fragment, port, bit, mode = mutation
+        found = [name for name, cell in cells.items()
+                 if cell["type"] == kind and fragment in cell["attributes"].get("src", "")]
+    else:
+        # enable | ~rst_n in front of a clock gate
+        _, instance, which, port, bit, mode = mutation
+        table = drivers(module)
+        either = table[cells[f"{instance}.u_icg"]["connections"]["ENA"][0]]
+        found = [either] if which == "or" else [table[cells[either]["connections"]["B"][0]]]
+        if cells[found[0]]["type"] != {"or": "$or", "not": "$not"}[which]:
+            sys.exit(f"{instance}: unexpected logic in front of the gate")
+    if len(found) != 1:
+        sys.exit(f"mutation {mutation}: {len(found)} cells match")
+    return f"mutate -mode {mode} -module {TOP} -cell {found[0]} -port {port} -portbit {bit}"
+
+
+# copies
+
+def copy(work, name, mutate, signals):
+    exposed = " ".join(f"w:{wire}" for wire in sorted(set(signals.values())))
+    yosys(f"""read_rtlil base.il
+{mutate}
+expose -evert t:memory_cut_*
+{f'expose {exposed}' if exposed else ''}
+hierarchy -top {TOP}
+dffunmap
+opt_clean
+write_json {name}_raw.json
+""", work, name)
+    design = json.loads((work / f"{name}_raw.json").read_text())
+    module = design["modules"][TOP]
+    gate_enables(module)
+    (work / f"{name}.json").write_text(json.dumps({"creator": design["creator"], "modules": {name: module}}))
+    return module
+
+
+def parameter(value):
+    return format(value, "032b")
+
+
+def gate_enables(module):
+    # A register behind the kit's gate loads at an edge exactly when ENA | SE
+    # was high in the cycle before it, because the gate's latch holds that
+    # value through the high phase. The register moves to the free clock with
+    # that enable.
+    cells = module["cells"]
+    bits = [b for net in module["netnames"].values() for b in net["bits"] if isinstance(b, int)]
+    spare = max(bits) + 1
+    gated = {}
+    for name in [n for n, c in cells.items() if c["type"] == GATE]:
+        pins = cells.pop(name)["connections"]
+        cells[name + ".enable"] = {
+            "hide_name": 1, "type": "$or", "attributes": {},
+            "parameters": {key: parameter(value) for key, value in
+                           (("A_SIGNED", 0), ("B_SIGNED", 0), ("A_WIDTH", 1), ("B_WIDTH", 1), ("Y_WIDTH", 1))},
+            "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "connections": {"A": pins["ENA"], "B": pins["SE"], "Y": [spare]},
+        }
+        gated[pins["GCLK"][0]] = (pins["CLK"][0], spare)
+        spare += 1
+    for name, cell in cells.items():
+        clock = cell["connections"].get("CLK", [None])[0]
+        if clock in gated:
+            if cell["type"] != "$dff":
+                sys.exit(f"{name}: {cell['type']} behind a clock gate")
+            cell["type"] = "$dffe"
+            cell["parameters"]["EN_POLARITY"] = parameter(1)
+            cell["port_directions"]["EN"] = "input"
+            cell["connections"]["CLK"] = [gated[clock][0]]
+            cell["connections"]["EN"] = [gated[clock][1]]
+        else:
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "input" and set(bits) & set(gated):
+                    sys.exit(f"{name}.{port} uses a gated clock")
+
+
+# miter
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
+def miter(work, gold, proof):
+    # Outputs in order: trigger, the helper pairs, then the lemmas, which ABC
+    # takes as constraints from the end of the list. "G." stands for each
+    # copy in a helper and for the original in a lemma or a monitor.
+    ports = gold["ports"]
+    signals = proof.get("signals", {})
+    exposed = set(signals.values())
+    inputs = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "input"]
+    compared = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "output" and n not in exposed]
+    substitutes = proof.get("substitute", [])
+    same = list(proof.get("same", [])) + [f"({condition}) ? {{{', '.join('G.' + name for name in names)}}} : 1'b0"
+                                          for condition, names in substitutes]
+    helpers = [h.replace("G.", f"{copy}_") for h in same for copy in ("gold", "gate")]
+    lemmas = [h.replace("G.", "gold_") for h in proof.get("lemmas", [])]
+
+    lines = ["module proof ("]
+    lines += [f"  input logic [{width - 1}:0] in{index}," for index, (_, width) in enumerate(inputs)]
+    lines += ["  output logic trigger"]
+    lines += [f", output logic [255:0] help{index}" for index in range(len(helpers))]
+    lines += [f", output logic lemma{index}" for index in range(2 * len(lemmas))]
+    lines += [");"]
+    clock = [index for index, (name, _) in enumerate(inputs) if name == "core_clk"][0]
+    start = [index for index, (name, _) in enumerate(inputs) if name == "bc_start"][0]
+    lines.append(f"  logic clk;\n  assign clk = in{clock};")
+    for copy in ("gold", "gate"):
+        for index, (_, width) in enumerate(compared):
+            lines.append(f"  logic [{width - 1}:0] {copy}_out{index};")
+        for alias, wire in signals.items():
+            lines.append(f"  logic [{len(ports[wire]['bits']) - 1}:0] {copy}_{alias};")
+        connections = [f".{escaped(name)}(in{index})" for index, (name, _) in enumerate(inputs)]
+        connections += [f".{escaped(name)}({copy}_out{index})" for index, (name, _) in enumerate(compared)]
+        connections += [f".{escaped(wire)}({copy}_{alias})" for alias, wire in signals.items()]
+        lines.append(f"  {copy} u_{copy} (" + ", ".join(connections) + ");")
+    if proof.get("monitor"):
+        lines.append(proof["monitor"].replace("G.", "gold_"))
+
+    # The top never starts two chirps within CHIRP_MIN, at least L_SEED
+    # cycles. Where a proof needs that, every output counts only while the
+    # pins have kept to it.
+    if proof.get("spacing"):
+        lines.append(f"""  logic seen, broken, ok;
+  logic [5:0] since;
+  always_ff @(posedge clk) begin
+    if (in{start}) begin
+      seen <= 1'b1;
+      since <= 6'd0;
+    end else if (since != 6'd63) begin
+      since <= since + 6'd1;
+    end
+    broken <= ~ok;
+  end
+  assign ok = ~broken & ~(in{start} & seen & (since != 6'd63));""")
+    else:
+        lines.append("  logic ok;\n  assign ok = 1'b1;")
+    for index, (condition, _) in enumerate(substitutes):
+        lines.append(f"  logic condition{index};\n  assign condition{index} = |({condition.replace('G.', 'gold_')});")
+    lines.append("  assign trigger = ok & (" +
+                 " | ".join(f"(gold_out{i} != gate_out{i})" for i in range(len(compared))) + ");")
+    for index, helper in enumerate(helpers):
+        lines.append(f"  assign help{index} = ok ? 256'({helper}) : 256'd0;")
+
+    # each lemma also a cycle late, so that the induction step has it on the
+    # cycle before as well
+    for index, lemma in enumerate(lemmas):
+        lines.append(f"  assign lemma{index} = ok & (|({lemma}));")
+        lines.append(f"  always_ff @(posedge clk) lemma{index + len(lemmas)} <= lemma{index};")
+    lines.append("endmodule")
+    (work / "proof.sv").write_text("\n".join(lines) + "\n")
+    return len(lemmas)
+
+
+def substitute(work, proof):
+    # Inside the mutated copy, each listed register is read as
+    # condition ? original : mutated. The helper pairs prove on the result
+    # that both are equal under the condition, so the substitution changes no
+    # trace, and it lets the correspondence pass equal values through the
+    # lanes' arithmetic.
+    design = json.loads((work / "flat.json").read_text())
+    module = design["modules"]["proof"]
+    nets = module["netnames"]
+    signals = proof.get("signals", {})
+    bits = [b for net in nets.values() for b in net["bits"] if isinstance(b, int)]
+    spare = max(bits) + 1
+    mapping = {}
+    for index, (_, names) in enumerate(proof.get("substitute", [])):
+        select = nets[f"condition{index}"]["bits"]
+        for name in names:
+            mutated = nets["u_gate." + signals[name]]["bits"]
+            original = nets["u_gold." + signals[name]]["bits"]
+            read = list(range(spare, spare + len(mutated)))
+            spare += len(mutated)
+            module["cells"][f"substitute_{index}_{name}"] = {
+                "hide_name": 1, "type": "$mux", "attributes": {},
+                "parameters": {"WIDTH": parameter(len(mutated))},
+                "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+                "connections": {"A": mutated, "B": original, "S": select, "Y": read},
+            }
+            mapping.update(zip(mutated, read))
+    for name, cell in module["cells"].items():
+        if name.startswith(("$flatten\\u_gate.", "u_gate.")):
+            for port, connected in cell["connections"].items():
+                if cell["port_directions"].get(port) == "input":
+                    cell["connections"][port] = [mapping.get(b, b) for b in connected]
+    (work / "flat.json").write_text(json.dumps(design))
+
+
+def build(work, proof):
+    work.mkdir(parents=True, exist_ok=True)
+    base = build_base(work)
+    mutate = locate(base, proof["mutation"])
+    gold = copy(work, "gold", "", proof.get("signals", {}))
+    copy(work, "gate", mutate, proof.get("signals", {}))
+    lemmas = miter(work, gold, proof)
+    yosys("""read_json gold.json
+read_json gate.json
+read_slang --top proof proof.sv
+hierarchy -top proof
+flatten
+write_json flat.json
+""", work, "flatten")
+    substitute(work, proof)
+    yosys("""read_json flat.json
+hierarchy -top proof
+setundef -undriven -zero
+opt -fast
+techmap
+opt -fast
+dffunmap
+aigmap
+opt_clean
+setundef -zero -init
+write_aiger -zinit -map proof.map proof.aig
+""", work, "miter")
+    outputs = {}
+    for line in (work / "proof.map").read_text().splitlines():
+        field = line.split()
+        if field[0] == "output":
+            outputs.setdefault(field[3], int(field[1]))
+    constraints = [outputs[f"lemma{index}"] for index in range(2 * lemmas)]
+    if constraints != list(range(max(outputs.values()) - len(constraints) + 1, max(outputs.values()) + 1)):
+        sys.exit("lemma outputs are not the last ones")
+    return mutate, outputs, lemmas
+
+
+def prove(work, proof, seconds):
+    mutate, outputs, lemmas = build(work, proof)
+
+    # lemmas about the original alone, each on its own cone
+    for index in range(lemmas):
+        verdict = abc(["read_aiger proof.aig", "strash", f"cone -O {outputs[f'lemma{index}']}", "scleanup",
+                       f"pdr -T {seconds}"], work, f"lemma{index}", seconds + 600)
+        if verdict != "equivalent":
+            return f"lemma {index} {verdict}", mutate
+
+    frames = proof.get("frames", 1)
+    correspondence = [f"constr -N {2 * lemmas}", f"scorr -c -F {frames}"] if lemmas else [f"scorr -F {frames}"]
+    return abc(["read_aiger proof.aig", "strash"] + correspondence +
+               [f"cone -O {outputs['trigger']}", "scleanup", "print_stats", f"dprove -T {seconds}"],
+               work, "miter_abc", seconds * 4 + 3600), mutate
+
+
+# mutants
+
+SEED = {"age": "u_seed_unit.age", "load_timer": "u_seed_unit.load_timer", "seed_delay": "u_seed_unit.seed_delay",
+        "start_load": "u_seed_unit.start_load", "entry_arriving": "u_seed_unit.entry_arriving",
+        "entry_ready": "u_seed_unit.entry_ready"}
+
+# the seed unit's age against the cycles since bc_start at the pins
+AGE_SINCE = ("seen ? ((since == 6'd0) ? 1'b0 : (since == 6'd63) ? (G.age < 7'd63) : "
+             "((G.age != 7'd127) & (G.age != 7'(since)))) : ((G.age != 7'd0) & (G.age != 7'd127))")
+
+
+def front_gate(number, mutation):
+    # Every register behind a lane's front gate is loaded again before it is
+    # used: the delay count and amplitude at start_load, the accumulator at
+    # phase_load, and each history word by a read of the lane's own slot. A
+    # word counts as fresh from such a read until the gate's enable falls.
+    lane = ("active", "live", "live_stage", "delay_count", "amplitude", "word_even", "word_odd", "phase",
+            "phase_step", "frequency_next", "interpolation_step", "point", "theta", "i_low", "i_high", "q_low",
+            "q_high", "product_i", "product_q", "front_enable", "history_strobe", "history_parity")
+    table = ("sine_magnitude", "cosine_magnitude", "sine_negative", "cosine_negative", "sine", "cosine")
+    history = ("port_address", "port_enable", "port_lane", "read_parity", "read_strobe")
+    signals = {**SEED, **{name: f"g_lane[{number}].u_lane.{name}" for name in lane},
+               **{name: f"g_lane[{number}].u_lane.u_sine_cosine.{name}" for name in table},
+               **{name: f"u_history.{name}" for name in history}}
+    seed_delay = f"G.seed_delay[{15 * number + 14}:{15 * number}]"
+    monitor = """  logic fresh_even, fresh_odd;
+  always_ff @(posedge clk) begin
+    fresh_even <= G.front_enable & ((G.history_strobe & ~G.history_parity) | fresh_even);
+    fresh_odd <= G.front_enable & ((G.history_strobe & G.history_parity) | fresh_odd);
+  end"""
+    return dict(
+        mutation=mutation,
+        signals=signals,
+        monitor=monitor,
+        lemmas=[
+            "G.active & (G.age >= 7'd2) & (G.age <= 7'd46)",
+            "G.live & ~G.active",
+            "G.live & (G.load_timer != 5'd0) & (G.load_timer != 5'd20)",
+            f"G.active & (G.load_timer != 5'd0) & (G.delay_count != (-22'sd304 - 22'({seed_delay}) + "
+            "22'(16 * (G.load_timer - 5'd1))))",
+            "G.entry_arriving & ((G.age < 7'd1) | (G.age > 7'd8))",
+            "G.entry_ready & ((G.age < 7'd2) | (G.age > 7'd9))",
+            AGE_SINCE,
+            "(G.load_timer != 5'd0) & (G.age >= 7'd3) & (G.age <= 7'd46)",
+            "G.live & ~(G.delay_count[7] ? fresh_odd : fresh_even)",
+            "(|G.port_lane) & ~G.port_enable",
+        ] + [f"G.live_stage[{k}] & (G.age >= 7'd{k + 3}) & (G.age <= 7'd46)" for k in range(6)],
+        substitute=[
+            ("G.active", ["delay_count"]),
+            ("G.active | (|G.live_stage)", ["amplitude"]),
+            ("(G.active | G.live_stage[0]) & (G.load_timer == 5'd0)", ["phase", "phase_step", "frequency_next"]),
+            ("fresh_even", ["word_even"]),
+            ("fresh_odd", ["word_odd"]),
+            ("G.live_stage[0]", ["interpolation_step", "point"]),
+            ("G.live_stage[1]", ["theta"]),
+            ("G.live_stage[2]", ["sine_magnitude", "cosine_magnitude", "sine_negative", "cosine_negative"]),
+            ("G.live_stage[3]", ["sine", "cosine"]),
+            ("G.live_stage[4]", ["i_low", "i_high", "q_low", "q_high"]),
+            ("G.live_stage[5]", ["product_i", "product_q"]),
+            ("G.port_enable", ["port_address"]),
+            ("|G.read_strobe", ["read_parity"]),
+        ],
+        frames=2,
+        spacing=True,
+        expect="equivalent",
+    )
+
+
+PROOFS = {
+    # A length word before LOAD_AGE goes straight into the lanes' length. The
+    # lanes of the chirp before stop at STOP_AGE and those of the new chirp
+    # take the length at LOAD_AGE, so no lane is active while it differs.
+    "beam-98": dict(
+        mutation=("src", "$and", "seed_unit.sv:365.18", "B", 0, "const1"),
+        signals={"age": "u_seed_unit.age", "length": "u_seed_unit.length", "known": "u_seed_unit.length_known",
+                 **{f"active{j}": f"g_lane[{j}].u_lane.active" for j in range(LANES)}},
+        lemmas=[f"G.active{j} & (G.age <= 7'd46) & (G.age != 7'd1)" for j in range(LANES)],
+        same=[f"G.active{j} ? {{G.known, G.length}} : 17'd0" for j in range(LANES)],
+        expect="equivalent",
+    ),
+    "beam-10": front_gate(3, ("gate", "g_lane[3].u_lane.u_front_gate", "not", "Y", 0, "inv")),
+    "beam-97": front_gate(4, ("gate", "g_lane[4].u_lane.u_front_gate", "or", "B", 0, "const0")),
+    "top-23": front_gate(2, ("gate", "g_lane[2].u_lane.u_front_gate", "not", "A", 0, "inv")),
+    # the history word gate held open, through a lane proof's lemmas and substitutions
+    "control": {**front_gate(4, ("gate", "u_history.u_word_gate", "or", "A", 0, "const1")),
+                "expect": "not equivalent"},
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "formal")
+    parser.add_argument("--seconds", type=int, default=300)
+    options = parser.parse_args()
+    failed = False
+    for name in options.names or PROOFS:
+        proof = PROOFS[name]
+        started = time.time()
+        verdict, mutate = prove(options.work / name, proof, options.seconds)
+        failed |= verdict != proof["expect"]
+        print(f"{name}: {verdict} ({'as expected' if verdict == proof['expect'] else 'expected ' + proof['expect']}), "
+              f"{time.time() - started:.0f} s, {mutate}", flush=True)
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
