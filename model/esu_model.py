@@ -36,6 +36,13 @@ GOOD_COUNT = PKG["LOCK_GOOD_COUNT"]
 BAD_COUNT = PKG["LOCK_BAD_COUNT"]
 ACQUIRE_DIFFERENCES = PKG["ACQUIRE_DIFFERENCES"]
 
+# lock detector rule
+# Release 1.0 clears the bad count on every good sample and returns to ACQUIRE
+# at BAD_COUNT. Release 1.1 clears it only when the good count reaches
+# GOOD_COUNT and returns at LOSS_COUNT.
+LOCK_RULE = "1.0"
+LOSS_COUNT = 64
+
 CONFIG_RESET = {
     "gap_min": PKG["GAP_MIN_RESET"],
     "chirp_min": PKG["CHIRP_MIN_RESET"],
@@ -281,7 +288,8 @@ def run_tracker(valid, ref_i, ref_q, in_reset, config, policy):
             if usable:
                 if abs(e) < GOOD_THRESHOLD:
                     state["good"] = min(state["good"] + 1, GOOD_COUNT)
-                    state["bad"] = 0
+                    if LOCK_RULE == "1.0" or state["good"] == GOOD_COUNT:
+                        state["bad"] = 0
                 elif abs(e) >= BAD_THRESHOLD:
                     state["bad"] += 1
                     state["good"] = 0
@@ -290,7 +298,7 @@ def run_tracker(valid, ref_i, ref_q, in_reset, config, policy):
                 if state["good"] >= GOOD_COUNT and not state["locked"]:
                     state["locked"] = True
                     trace.lock_times.append(c)
-                if state["bad"] >= BAD_COUNT:
+                if state["bad"] >= (BAD_COUNT if LOCK_RULE == "1.0" else LOSS_COUNT):
                     state.update(locked=False, good=0, bad=0, loop=ACQUIRE,
                               acquire_sum=0, acquire_count=0)
                     trace.acquire_entries.append(c)
@@ -308,8 +316,10 @@ def run_tracker(valid, ref_i, ref_q, in_reset, config, policy):
         if adjacent:
             state["previous_usable"] = usable
         else:
-            # pairs restart at each accepted start and at each entry to ACQUIRE
-            if trace.start[c] or (trace.acquire_entries and trace.acquire_entries[-1] == c):
+            # Pairs restart at each accepted start. Release 1.1 settles that the
+            # first pair after a return to ACQUIRE takes the sample before it.
+            entry = LOCK_RULE == "1.0" and trace.acquire_entries and trace.acquire_entries[-1] == c
+            if trace.start[c] or entry:
                 state["previous_usable"] = False
             elif usable:
                 state["previous_usable"] = True
