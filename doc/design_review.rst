@@ -232,11 +232,101 @@ with it. Each finding names the case, the fix and the run that covers it.
        to ``runs/``, shown in :doc:`floorplan`.
      - the release build
 
+Review of the release 1.1 lock rule
+-----------------------------------
+
+The new lock rule (:doc:`specification`, lock detector) was reviewed from the
+requirements, the specification and the ECO's patch alone, before the RTL
+was patched. The cases worked through were ``ALT`` at the first chirp after a
+core reset and after both resets, a loss of lock in mid-chirp, a locked loop
+whose error sits just inside and just outside the good band, and the shortest
+and longest specified chirps. The first draft of the rule let samples between
+the bands clear the good count, as release 1.0 does. Each finding below was
+checked against the reference model before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With ``ALT`` set after a reset and alternating chirps of 68 to 143
+       samples, each up chirp's run of 64 good samples would clear the bad
+       count that the down chirp gathered, so the down model would never be
+       corrected (worked on an idealized turning error).
+     - high
+     - None needed in the model: with the loop's own dynamics the down
+       model was corrected at every length tried (56 to 200 samples), at 80
+       to 100 samples only after up to five returns to ACQUIRE. The
+       specification states that shorter chirps carry the counts over.
+     - run ``chirps``: 16 alternating chirps of 56 samples at a
+       ``CHIRP_MIN`` of 64, and of 100 samples with a one-sample chirp
+       between, both compared with the model
+   * - E2
+     - A locked loop with noise near the good band's edge (error 250 +- 12)
+       and one bad sample in 1,000 dropped lock after about 64,000 samples in
+       20 of 20 trials of the first draft, because samples between the bands
+       broke every run of 64 good samples. Release 1.0 never dropped lock.
+     - medium
+     - Samples between the bands keep both counts, so 64 good samples with
+       no bad sample among them clear the bad count. With the final rule no
+       trial dropped lock.
+     - run ``chirps``: the 65,535-sample chirp carries that noise and a bad
+       sample in about 500 for 60,000 samples (129 bad samples) and must keep
+       ``LOCKED``. The first draft drops lock twice in it.
+   * - E3
+     - The tests did not check the stated bound: the testbench printed a
+       figure and compared reads with the model, which follows the same rule,
+       so a bound missed by the rule itself passed.
+     - medium
+     - Case generation fails unless the model returns to ACQUIRE within 256
+       samples of each window's start and sets ``LOCKED`` within 512 for good.
+       Sign-off's ``goals`` bounds ``relock_samples`` at 512.
+     - ``make eco-source`` (case generation); ``esu_eco`` goals
+   * - E4
+     - The testbench's ``relock_samples`` counted the first read that showed
+       ``LOCKED`` even if lock dropped again later in the window, and it times
+       each read by its send cycle, 5 to 46 cycles before the core takes the
+       status.
+     - low
+     - The figure counts from the first read showing ``LOCKED`` after the
+       last one that did not. The send cycle is kept and the specification
+       states the offset.
+     - run ``chirps``
+   * - E5
+     - The argument for the 256-sample bound covers an error that turns
+       fast. At r units of 2^-12 cycle per sample below about 11 the return
+       can take about 2048/r + 64 samples.
+     - low
+     - Stated in the specification. The tested windows turn at about 200 to
+       270 units per sample.
+     - specification
+   * - E6
+     - A tone that fades into noise while ``ref_valid`` stays high now sends
+       the loop to ACQUIRE, and the frequency preset is taken from noise.
+     - low
+     - Stated in the specification. The loop acquires again when the tone
+       returns, as after any loss of lock.
+     - specification
+   * - E7
+     - After a return in mid-chirp, the corrections of the last nine TRACK
+       samples still reach the NCO during the first acquisition differences
+       and bias the frequency preset.
+     - low
+     - Stated in the specification. The mid-chirp window relocks within the
+       bound with the bias.
+     - run ``chirps`` (window at the 60 MHz step)
+
 Known weaknesses
 ----------------
 
 These were found by the model's loop study, the tracker's unit runs and
-reasoning. None is fixed yet; each is stated with its effect.
+reasoning. Each is stated with its effect. W1 is closed in release 1.1, and the
+others stay open.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +340,13 @@ reasoning. None is fixed yet; each is stated with its effect.
        est1 = 0. The loop cannot pull in (755 samples with ``|e| >= 1/4``
        cycle), and because the rotating error keeps passing through the good
        band, the bad count never reaches 256 and the loop never returns to
-       ACQUIRE.
-     - Only the first alternation after a reset with ``ALT`` set; later
-       chirps lock. Counting every sample that is not good would cure it and
-       is a change of the lock detector's rule.
+       ACQUIRE. The down chirps that follow start from that chirp's wrong
+       estimate and do not lock either.
+     - Closed in release 1.1 by the lock rule's functional ECO (reviewed as
+       E1 to E7 above). Run ``chirps`` of the ECO returns to ACQUIRE within
+       121 samples and relocks within 275 in both reset cases, fails on
+       release 1.0's rule (sign-off's fault run of ``esu_eco``) and passes on
+       the ECO (``runs/release-1.1.rst``).
    * - W2
      - The f0 estimate F - K*n_last magnifies slow wander of the slope
        integrator: on 45,000-sample chirps k was off by up to 4% and f0 by

@@ -37,9 +37,10 @@ BAD_COUNT = PKG["LOCK_BAD_COUNT"]
 ACQUIRE_DIFFERENCES = PKG["ACQUIRE_DIFFERENCES"]
 
 # lock detector rule
-# Release 1.0 clears the bad count on every good sample and returns to ACQUIRE
-# at BAD_COUNT. Release 1.1 clears it only when the good count reaches
-# GOOD_COUNT and returns at LOSS_COUNT.
+# Release 1.0 clears the bad count on every good sample, the good count on
+# every other one, and returns to ACQUIRE at BAD_COUNT. Release 1.1 clears
+# the bad count only when the good count reaches GOOD_COUNT, clears the good
+# count only on a bad sample, and returns at LOSS_COUNT.
 LOCK_RULE = "1.0"
 LOSS_COUNT = 64
 
@@ -293,7 +294,7 @@ def run_tracker(valid, ref_i, ref_q, in_reset, config, policy):
                 elif abs(e) >= BAD_THRESHOLD:
                     state["bad"] += 1
                     state["good"] = 0
-                else:
+                elif LOCK_RULE == "1.0":
                     state["good"] = 0
                 if state["good"] >= GOOD_COUNT and not state["locked"]:
                     state["locked"] = True
