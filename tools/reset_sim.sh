@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: tools/reset_sim.sh WORK [PARTITION_NETLIST]
 # PLATFORM_DIR comes from the Makefile, MEMORY_MODELS names the macro models,
-# and RESET_RTL a changed copy of rtl/ to run instead
+# RESET_RTL a changed copy of rtl/ to run instead, and RESET_TOP_NETLIST a
+# top netlist to run around PARTITION_NETLIST
 set -euo pipefail
 
 work=$1
@@ -51,6 +52,12 @@ if [[ -n $netlist ]]; then
   done
   run esu_beam_netlist esu_beam_reset_tb "$netlist" tb/reset/esu_beam_reset_tb.sv "${memories[@]}" \
     "$cells"/asap7sc7p5t_*.v "$cells/empty.v" "$work"/cells/lvt_*.v
+
+  # the top's final netlist around the partition's, where RESET_TOP_NETLIST names it
+  if [[ -n ${RESET_TOP_NETLIST:-} ]]; then
+    run esu_netlist esu_reset_tb "$RESET_TOP_NETLIST" "$netlist" tb/reset/esu_reset_tb.sv "${memories[@]}" \
+      "$cells"/asap7sc7p5t_*.v "$cells/empty.v" "$work"/cells/lvt_*.v
+  fi
 fi
 
 exit $failed
