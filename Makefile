@@ -13,7 +13,7 @@ include flow/$(LEVEL)/config.mk
 export NUM_CORES
 export DESIGN_CONFIG_DIR := flow/$(LEVEL)
 export SDC_FILE ?= constraints/$(DESIGN_NAME).sdc
-export RESULTS_DIR := $(BUILD)/$(DESIGN_NAME)
+export RESULTS_DIR := $(BUILD)/$(or $(RESULTS_NAME),$(DESIGN_NAME))
 export MODE := func
 LOGS := $(RESULTS_DIR)/logs
 SUMS := $(RESULTS_DIR)/sums
@@ -34,7 +34,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_SETTINGS := flow/kit.mk flow/$(LEVEL)/config.mk tools/tools.mk
+FLOW_SETTINGS := flow/kit.mk flow/$(LEVEL)/config.mk tools/tools.mk $(INCLUDED_SETTINGS)
 LAYOUT_SCRIPTS := flow/read_liberty.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 CORNER_SCRIPTS := flow/read_corners.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 
@@ -56,7 +56,14 @@ export DETAILED_ROUTE_END_ITERATION ?= 64
 
 .PHONY: all kit synth floorplan place cts grt route eco fill final gds views handoff image final-image census final-census check-floorplan early versions clean FORCE
 
-all: place image census check-floorplan final gds final-image views handoff final-census
+# the placed layout that the census and the floorplan check read; a functional
+# ECO of a level names its own
+FLOORPLAN_DEF ?= $(RESULTS_DIR)/2_floorplan.def
+PLACED_DEF ?= $(RESULTS_DIR)/3_place.def
+FLOORPLAN_CONFIG ?= flow/$(LEVEL)/config.mk
+
+ALL_STAGES ?= place image census check-floorplan final gds final-image views handoff final-census
+all: $(ALL_STAGES)
 
 # kit without SLVT
 kit: $(PLATFORM_DIR)/MANIFEST
@@ -76,6 +83,24 @@ $(SUMS)/synth.sum: $(PLATFORM_DIR)/MANIFEST FORCE
 $(RESULTS_DIR)/1_synth.v: $(SUMS)/synth.sum
 	@mkdir -p $(LOGS)
 	$(RUN_SYNTHESIS) 2>&1 | tee $(LOGS)/1_synth.log
+
+# Release 1.1 is built from a copy of the sources with the ECO's patch
+# applied and the test cases written again by the patched model.
+ECO_SOURCE_DIR := $(BUILD)/eco/src
+ECO_COPIED := design.json $(shell find rtl tb model doc designs -type f -not -path '*/__pycache__/*' | sort)
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE_DIR)/design.json
+
+$(BUILD)/eco/source.sum: FORCE
+	$(call checksum,$(ECO_COPIED) eco/lock_rule.patch scripts/eco_source.py)
+
+$(ECO_SOURCE_DIR)/design.json: $(BUILD)/eco/source.sum
+	python3 scripts/eco_source.py --patch eco/lock_rule.patch --out $(ECO_SOURCE_DIR) $(ECO_COPIED)
+
+ifdef ECO_SOURCE
+$(SUMS)/synth.sum: $(ECO_SOURCE)/design.json
+endif
 
 # floorplan, macros, pins, power grid and scan flops
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -120,12 +145,29 @@ $(RESULTS_DIR)/5_1_grt.odb: $(SUMS)/grt.sum
 # detailed route
 route: $(RESULTS_DIR)/5_2_route.odb
 
+ifndef ECO_START_DB
 $(SUMS)/route.sum: $(RESULTS_DIR)/5_1_grt.odb FORCE
 	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/5_1_grt.def $(LEVEL_INPUTS) $(RESULTS_DIR)/5_1_grt.v $(SDC_FILE) flow/detail_route.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS),$(CORNERS))
 
 $(RESULTS_DIR)/5_2_route.odb: $(SUMS)/route.sum
 	@mkdir -p $(LOGS)
 	$(RUN_LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+else
+# Functional ECO: the cone that changed between the release's synthesized
+# netlist and the new one replaces the old cone in the release's routed
+# database, and only the nets it touches are routed again.
+$(RESULTS_DIR)/eco_cone.tcl: $(ECO_START_NETLIST) $(RESULTS_DIR)/1_synth.v scripts/eco_cone.py
+	@mkdir -p $(LOGS)
+	python3 scripts/eco_cone.py $(ECO_START_NETLIST) $(RESULTS_DIR)/1_synth.v --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --lib $(call library_set,SS) --tcl $@ --json $(RESULTS_DIR)/eco_cone.json 2>&1 | tee $(LOGS)/5_2_eco_cone.log
+
+$(SUMS)/route.sum: $(RESULTS_DIR)/eco_cone.tcl FORCE
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(ECO_START_DB:.odb=.def) $(RESULTS_DIR)/eco_cone.tcl $(LEVEL_INPUTS) flow/eco_patch.tcl $(LAYOUT_TOOL_SETUP) $(CORNER_SCRIPTS) $(FLOW_SETTINGS))
+
+$(RESULTS_DIR)/5_2_route.odb: $(SUMS)/route.sum
+	@mkdir -p $(LOGS)
+	$(RUN_LAYOUT) flow/eco_patch.tcl 2>&1 | tee $(LOGS)/5_2_eco_patch.log
+endif
 
 # engineering change on the routed design: repair where extracted timing or a
 # limit fails, else the routed design passes through unchanged; margins in ps
@@ -262,8 +304,8 @@ run-pictures:
 census: $(RESULTS_DIR)/vt_census.txt
 final-census: $(VIEWS)/vt_census.txt
 
-$(RESULTS_DIR)/vt_census.txt: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/3_place.odb scripts/vt_census.py
-	python3 scripts/vt_census.py $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/3_place.def --json $(RESULTS_DIR)/vt_census.json | tee $@.new
+$(RESULTS_DIR)/vt_census.txt: $(RESULTS_DIR)/1_synth.v $(PLACED_DEF:.def=.odb) scripts/vt_census.py
+	python3 scripts/vt_census.py $(RESULTS_DIR)/1_synth.v $(PLACED_DEF) --json $(RESULTS_DIR)/vt_census.json | tee $@.new
 	mv $@.new $@
 
 $(VIEWS)/vt_census.txt: $(RESULTS_DIR)/6_final.odb scripts/vt_census.py
@@ -273,9 +315,9 @@ $(VIEWS)/vt_census.txt: $(RESULTS_DIR)/6_final.odb scripts/vt_census.py
 
 # The top's check also reads the routed layout where one exists, so make
 # signoff runs it again once the top is routed.
-check-floorplan: $(RESULTS_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py --config flow/$(LEVEL)/config.mk --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  --floorplan $(RESULTS_DIR)/2_floorplan.def --placed $(RESULTS_DIR)/3_place.def$(if $(PARTITION_NETLIST), \
+check-floorplan: $(PLACED_DEF:.def=.odb)
+	python3 scripts/check_floorplan.py --config $(FLOORPLAN_CONFIG) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)$(if $(PARTITION_NETLIST), \
 	  --top --partition $(PARTITION_NETLIST:.v=.def)$(if $(wildcard $(RESULTS_DIR)/6_final.def), --routed $(RESULTS_DIR)/6_final.def))
 
 early: $(RESULTS_DIR)/3_place.odb
@@ -297,6 +339,14 @@ scan-flush: $(RESULTS_DIR)/6_final.odb $(SCAN_FLUSH_PARTITIONS)
 
 reset-sim: $(RESULTS_DIR)/1_synth.v
 	$(RUN_RESET_SIM) $(RESULTS_DIR)/reset_sim $(RESET_SIM_NETLIST)
+
+# The top's final netlist around the partition's, from the same reset
+# sequence. It leaves the scenario side's outputs unknown (a listed miss):
+# the core domain leaves reset while the scenario domain's acknowledge is
+# still unknown, and the gates carry that through the handshake.
+.PHONY: reset-sim-netlist
+reset-sim-netlist: $(RESULTS_DIR)/6_final.odb $(PARTITION_NETLIST)
+	RESET_TOP_NETLIST=$(RESULTS_DIR)/6_final.v $(RUN_RESET_SIM) $(RESULTS_DIR)/reset_sim_netlist $(PARTITION_NETLIST)
 
 # flat timing across the levels on extracted parasitics, one session for each
 # mode and corner; it fails on any negative slack
@@ -356,6 +406,8 @@ ci:
 	$(SIGNOFF_RUN) signoff/esu_beam.toml --early $(BUILD)/esu_beam/3_place.def --out $(BUILD)/signoff/ci-esu_beam-early
 	$(LEVEL_MAKE) LEVEL=esu synth
 	$(SIGNOFF_RUN) signoff/esu.toml --early $(BUILD)/esu/1_synth.v --out $(BUILD)/signoff/ci-esu-early
+	$(LEVEL_MAKE) LEVEL=esu_eco eco-source
+	$(SIGNOFF_RUN) signoff/esu_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_eco-function
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff:
@@ -364,6 +416,21 @@ signoff:
 	$(LEVEL_MAKE) LEVEL=esu all scan-flush
 	$(SIGNOFF_RUN) signoff/esu.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu
 	$(LEVEL_MAKE) LEVEL=esu flat-timing flat-timing-fault floorplan-fault check-floorplan
+	$(LEVEL_MAKE) LEVEL=esu_eco all scan-flush reset-sim
+	$(SIGNOFF_RUN) signoff/esu_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_eco
+	$(LEVEL_MAKE) LEVEL=esu_eco flat-timing check-floorplan eco-abstract eco-abstract-fault
+
+# The ECO keeps pins and outline, so its abstract must equal the release's
+# but for the header lines; a copy with one pin moved must fail.
+.PHONY: eco-abstract eco-abstract-fault
+eco-abstract: $(BUILD)/esu/handoff/esu.lef $(BUILD)/esu_eco/handoff/esu.lef
+	diff <(grep -v '^#' $(BUILD)/esu/handoff/esu.lef) <(grep -v '^#' $(BUILD)/esu_eco/handoff/esu.lef)
+	@echo "eco-abstract: the abstracts of release 1.0 and of the ECO agree but for their headers"
+
+eco-abstract-fault: $(BUILD)/esu_eco/handoff/esu.lef
+	mkdir -p $(FAULTS)
+	awk '/^ *PIN ref_valid/ {pin = 1} pin && /^ *RECT/ && !done {$$2 = $$2 + 0.1; done = 1} {print}' $< > $(FAULTS)/pin_moved.lef
+	! diff -q <(grep -v '^#' $(BUILD)/esu/handoff/esu.lef) <(grep -v '^#' $(FAULTS)/pin_moved.lef)
 
 versions:
 	$(TOOL_VERSIONS)
