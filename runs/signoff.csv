@@ -30,3 +30,20 @@ esu_beam,setup_slack_ns,0.06775
 esu_beam,synth_cells,28052
 esu_beam,timed_endpoints,20524
 esu_beam,wire_length_um,149157
+esu_eco,bench_active_targets,40
+esu_eco,bench_beam_msps,900.1
+esu_eco,bench_cycles,12700
+esu_eco,bench_relock_samples,294
+esu_eco,cell_area_um2,3096.7
+esu_eco,core_area_um2,110115
+esu_eco,die_area_um2,111555
+esu_eco,excepted_endpoints,740
+esu_eco,exceptions,19
+esu_eco,hold_slack_ns,0.009421
+esu_eco,max_delays_ns,11.111
+esu_eco,period_ns,1.111
+esu_eco,power_mw,214.331
+esu_eco,setup_slack_ns,0.081313
+esu_eco,synth_cells,18045
+esu_eco,timed_endpoints,24395
+esu_eco,wire_length_um,196023
