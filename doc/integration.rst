@@ -17,6 +17,33 @@ Sign-off figures on this page come from the release run of commit
 places and sizes are read from the routed top (``build/esu/6_final.def``)
 and the two abstracts.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of the top on release 1.0's routed layout.
+It changes the chirp tracker's lock rule and nothing else
+(:doc:`specification`, lock detector). For a chip team:
+
+* Ports, pins, outline and the clock trees are those of release 1.0. The
+  abstract ``handoff/esu_eco/esu.lef`` equals ``handoff/esu/esu.lef`` but for
+  its header lines, and the partition and its views are unchanged.
+* The constraints of both modes (``handoff/esu_eco/esu_func.sdc``,
+  ``_shift.sdc``) equal release 1.0's.
+* The timing views ``handoff/esu_eco/esu_ss.lib``, ``_tt.lib`` and ``_ff.lib``
+  replace release 1.0's. The arcs at the ports move by less than 3 ps. The
+  slow view's minimum period of ``core_clk`` rises from 997.8 to 1,034.3 ps,
+  because the new lock detector's path is the top's slowest internal path,
+  and stays below the 1,111 ps period.
+* ``LOCKED`` now drops, and ``ACQUIRING`` rises, when the loop loses lock or
+  cannot pull in a chirp's start model, within about 130 usable samples, and the
+  loop then acquires again. Software that reads the tracker status sees this
+  where release 1.0 kept reporting lock.
+* The scan chains have the lengths and polarities of release 1.0, since no
+  register was added.
+
+Everything else on this page holds for both releases. Figures of release 1.1
+come from the ECO's sign-off in ``runs/release-1.1.rst``.
+
 Outline and pins
 ----------------
 

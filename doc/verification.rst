@@ -92,6 +92,29 @@ reset_core    the same with ``+seed=36``: random link gaps and back-pressure,
 link +seed=2  the link run with random gaps and back-pressure both ways
 ============= ==============================================================
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 runs the same twelve runs from the patched copy
+(``build/eco/src``, made by ``make eco-source`` from ``eco/lock_rule.patch``).
+The patch changes the model's lock rule and appends the lock detector's cases
+to run ``chirps``, which grows to 124,000 cycles:
+
+* ``ALT`` set before the first chirp after a core reset alone and after both
+  resets, with the first down chirp in a lock window;
+* a tone that steps by 60 MHz in mid-chirp, with a lock window from the step;
+* errors just inside (230) and just outside (300 units of 2^-12 cycle) the
+  good band on a locked loop, read as ``LOCKED``;
+* alternating chirps of 56 samples at a ``CHIRP_MIN`` of 64, and of 100
+  samples with a one-sample chirp between;
+* a chirp of 65,535 samples with phase noise near the good band's edge and a
+  bad sample in about 500, which must keep ``LOCKED``.
+
+In each lock window the testbench reads the tracker status every 64 cycles
+and prints ``FIGURE relock_samples``. Case generation fails unless the model
+returns to ACQUIRE within 256 samples of each window's start and sets
+``LOCKED`` within 512 for good. The run fails on release 1.0's rule.
+
 Mutants
 -------
 
