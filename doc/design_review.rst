@@ -204,8 +204,16 @@ with it. Each finding names the case, the fix and the run that covers it.
        designs load the same length at ``LOAD_AGE``, so no output can differ.
      - mutants check of the release run (24 caught); ``make -f
        tests/formal/formal.mk prove-survivors`` proves 98 and the clock gate
-       mutants 10, 97 and top 23 equivalent. Mutant 103 is argued, not
-       proved (``runs/README.rst``)
+       mutants 10, 97 and top 23 equivalent. ``prove-beam-103`` proves
+       mutant 103 equivalent from all registers at zero, with any inputs and
+       resets of any length, by first proving a relation between the two
+       copies (every register behind the seed gate equal but
+       ``seed_valid`` between a reset and the next start, and the
+       multiplier's stages from the slot at which they hold the current
+       run's issues), then the outputs. Two observable control mutants fail
+       it. From an arbitrary power-up state mutant 103 could still differ,
+       because its reset does not reach the registers behind the gate
+       (``runs/README.rst``)
    * - I3
      - The top's utilization in the sign-off table counts the eight
        partitions, so it says nothing of the top's own logic, and the clock's
@@ -231,6 +239,19 @@ with it. Each finding names the case, the fix and the run that covers it.
      - ``make run-pictures`` writes a small picture of the routed partition
        to ``runs/``, shown in :doc:`floorplan`.
      - the release build
+
+   * - I6
+     - The four-state reset simulation ran the RTL of both levels but no
+       netlist of the top. Run on the top's final netlist around the
+       partition's, the scenario side's outputs stay unknown: the core domain
+       leaves reset while the scenario domain's acknowledge is still unknown,
+       and the gates carry it through the link's handshake, where the RTL's
+       ``if`` statements resolve it.
+     - low
+     - None yet, listed as a miss. It shows in release 1.0's netlist and in
+       release 1.1's alike. Gate simulation of the final netlist from random
+       start states (sign-off's ``gatesim``) shows the handshake settling.
+     - ``make LEVEL=esu_eco reset-sim-netlist`` (fails)
 
 Review of the release 1.1 lock rule
 -----------------------------------

@@ -78,7 +78,7 @@ partition 98 (control)  a length word that arrives before LOAD_AGE   proved equi
 partition 10, top 23    a lane's front gate stays open whenever      proved equivalent, ``beam-10`` and
                         reset is released                            ``top-23``
 partition 97 (control)  a lane's front gate stays shut during reset  proved equivalent, ``beam-97``
-partition 103 (control) the seed gate stays shut during reset        read against the RTL, not proved
+partition 103 (control) the seed gate stays shut during reset        proved equivalent, ``beam-103``
 partition 12            the delay count no longer holds at 2^20      outside the specified chirp lengths
 ======================= ============================================ =========================================
 
@@ -110,7 +110,13 @@ that condition has to pass through the 48 by 5 bit products. Mutant 103
 would also show from a power-up state with ``issuing`` set at an age of 31
 or more, which its reset does not clear; the proofs start from all registers
 at zero, as the sign-off's own proofs do, and no bench run chooses its
-power-up state.
+power-up state. For the same reason the specified reset (four cycles) does
+not reach the mutant's registers behind the seed gate, and the two copies
+can differ after it: ``seed_valid`` until the next start, the multiplier's
+pipeline until slot 4 of the next run, which may come at any later time.
+Neither an invariant of the reset nor a bounded run after it can therefore
+prove mutant 103; ``beam-103`` proves a relation between the copies
+instead.
 
 The proofs are in ``tests/formal``. Both copies are flattened, a register
 behind a clock gate loads on the free clock when the gate's ENA or SE is
@@ -126,6 +132,40 @@ open, goes through a lane proof's lemmas and substitutions and must come out
 not equivalent. ``make -f tests/formal/formal.mk prove-survivors -j 5``, on
 the sources committed with this text (after the release run), took 642 s: ``beam-98`` 260 s, ``beam-10`` 642 s, ``beam-97`` 595 s, ``top-23``
 626 s and the control 491 s.
+
+``make -f tests/formal/formal.mk prove-beam-103`` proves mutant 103 in two
+steps on the same two copies, from all registers at zero, with any inputs
+and resets of any length. Step 1 proves a relation in every reachable state:
+every register behind the seed gate is equal in both copies except
+``seed_valid``, which may differ only at age 127 (after a reset, before the
+next start), and the multiplier's stages. These are equal from the issue
+slot s = 3*issue_index + issue_phase (counted from age 10) at which they
+hold the run's own issues: the operand registers from slot 1, but for the
+product operand at slot 2, which slot 1 multiplies by 0; the partial
+products from slot 2, the sums from slot 3 and the product from slot 4,
+where the first product is used. Four lemmas about the original are part of
+the relation: an issuing run has slot at most 20 and age at most slot + 10,
+so the gate is open while it issues; an entry arrives by age 8 and is ready
+by age 9; the multiplier register is 0 at slot 2. While the relation gives a
+multiplier or adder of the pipeline equal operands, the mutated copy takes
+the original's result. ``prove.py`` checks that each such cell reads only
+those registers and the pins, so no trace changes, and the solver need not
+prove two multipliers equal. Signal correspondence (ABC ``scorr``) reduces
+the relation to a constant. Step 2 reads each register of the mutated copy
+that the relation names as the original's value under the relation's
+condition, and signal correspondence proves the partition's outputs equal.
+``make -f tests/formal/formal.mk prove-beam-103 formal-control-103 -j 2
+FORMAL_SECONDS=1200``, on the sources of this text, took 529 s: ``beam-103``
+312 s (step 1 50 s, step 2 161 s, the rest building the copies). Before the
+results were shared, PDR on the relation was still undecided at frame 8
+after 20 minutes.
+
+``make -f tests/formal/formal.mk formal-control-103`` runs two observable
+mutants through the relation of mutant 103, and both must fail. With
+``start`` left out of the seed gate's enable, PDR finds a trace that breaks
+the relation at frame 263, after the lists have been cleared (149 s). With
+the history word gate held open, the relation holds and step 2 finds
+outputs that differ (380 s).
 
 Mutant 12 needs a lane that is active without a length at a delay count of
 2^20, that is 65,536 lane times. A chirp in the specified range has at most

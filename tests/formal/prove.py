@@ -316,6 +316,181 @@ def prove(work, proof, seconds):
                work, "miter_abc", seconds * 4 + 3600), mutate
 
 
+# relation between the copies
+
+def relation_miter(work, gold, proof):
+    # Outputs: trigger, then bad, which is high in every state that breaks
+    # the relation: a pair listed under "substitute" unequal while its
+    # condition holds, or a lemma about the original. "G." stands for the
+    # original and "M." for the mutated copy.
+    ports = gold["ports"]
+    signals = proof["signals"]
+    exposed = set(signals.values())
+    inputs = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "input"]
+    compared = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "output" and n not in exposed]
+    lines = ["module proof ("]
+    lines += [f"  input logic [{width - 1}:0] in{index}," for index, (_, width) in enumerate(inputs)]
+    lines += ["  output logic trigger,", "  output logic bad", ");"]
+    for copy in ("gold", "gate"):
+        for index, (_, width) in enumerate(compared):
+            lines.append(f"  logic [{width - 1}:0] {copy}_out{index};")
+        for alias, wire in signals.items():
+            lines.append(f"  logic [{len(ports[wire]['bits']) - 1}:0] {copy}_{alias};")
+        connections = [f".{escaped(name)}(in{index})" for index, (name, _) in enumerate(inputs)]
+        connections += [f".{escaped(name)}({copy}_out{index})" for index, (name, _) in enumerate(compared)]
+        connections += [f".{escaped(wire)}({copy}_{alias})" for alias, wire in signals.items()]
+        lines.append(f"  {copy} u_{copy} (" + ", ".join(connections) + ");")
+
+    def both(text):
+        return text.replace("G.", "gold_").replace("M.", "gate_")
+
+    broken = []
+    for index, (condition, names) in enumerate(proof["substitute"]):
+        lines.append(f"  logic condition{index};\n  assign condition{index} = |({both(condition)});")
+        broken += [f"(condition{index} & (gold_{name} != gate_{name}))" for name in names]
+    broken += [f"(|({both(lemma)}))" for lemma in proof.get("lemmas", [])]
+    # a shared cell's condition gives each register it reads as equal
+    where = {name: index for index, (_, names) in enumerate(proof["substitute"]) for name in names}
+    broken += [f"(condition{index} & ~condition{where[name]})" for index, _, names in proof.get("share", [])
+               for name in names]
+    lines.append("  assign bad = " + "\n    | ".join(broken) + ";")
+    lines.append("  assign trigger = " +
+                 " | ".join(f"(gold_out{i} != gate_out{i})" for i in range(len(compared))) + ";")
+    lines.append("endmodule")
+    (work / "proof.sv").write_text("\n".join(lines) + "\n")
+
+
+def write_aig(work, name):
+    yosys(f"""read_json flat.json
+hierarchy -top proof
+setundef -undriven -zero
+opt -fast
+techmap
+opt -fast
+dffunmap
+aigmap
+opt_clean
+setundef -zero -init
+write_aiger -zinit -map {name}.map {name}.aig
+""", work, name)
+    outputs = {}
+    for line in (work / f"{name}.map").read_text().splitlines():
+        field = line.split()
+        if field[0] == "output":
+            outputs.setdefault(field[3], int(field[1]))
+    return outputs
+
+
+def share(work, proof):
+    # Inside the mutated copy, each listed arithmetic cell gives the
+    # original's result while the condition of a "substitute" entry holds.
+    # The cell's inputs are checked to come only from the listed registers
+    # and shared inputs, which the relation makes equal under that
+    # condition, so the result is the same number and no trace changes. The
+    # solver then need not prove two multipliers equal.
+    design = json.loads((work / "flat.json").read_text())
+    module = design["modules"]["proof"]
+    cells = module["cells"]
+    nets = module["netnames"]
+    signals = proof["signals"]
+    bits = [b for net in nets.values() for b in net["bits"] if isinstance(b, int)]
+    spare = max(bits) + 1
+    table = drivers(module)
+    inputs = {b for name, port in module["ports"].items() if port["direction"] == "input" for b in port["bits"]}
+    for index, fragments, names in proof.get("share", []):
+        allowed = {b for name in names for b in nets["u_gate." + signals[name]]["bits"]}
+        chosen = [name for name, cell in cells.items() if name.startswith("$flatten\\u_gate.")
+                  and any(f in cell["attributes"].get("src", "") for f in fragments)
+                  and cell["type"] in ("$mul", "$add", "$sub")]
+        if len(chosen) != len(fragments):
+            sys.exit(f"share {fragments}: {len(chosen)} cells")
+        for name in chosen:
+            cell = cells[name]
+            original = cells[name.replace("\\u_gate.", "\\u_gold.", 1)]
+            if (original["type"], original["parameters"], original["attributes"].get("src")) != \
+                    (cell["type"], cell["parameters"], cell["attributes"].get("src")):
+                sys.exit(f"{name}: no matching cell in the original")
+            # the cone of the cell's inputs back to registers and pins
+            seen, todo = set(), [b for port in ("A", "B") for b in cell["connections"][port]]
+            while todo:
+                bit = todo.pop()
+                if not isinstance(bit, int) or bit in seen or bit in inputs:
+                    continue
+                seen.add(bit)
+                source = cells[table[bit]]
+                if "dff" in source["type"] or "dlatch" in source["type"] or source["type"].startswith("$mem"):
+                    if source["type"] not in ("$dff", "$dffe"):
+                        sys.exit(f"{name} reads a {source['type']}")
+                    if bit not in allowed:
+                        sys.exit(f"{name} reads a register outside {names}")
+                    continue
+                todo += [b for port, connected in source["connections"].items()
+                         if source["port_directions"][port] == "input" for b in connected]
+            own = list(range(spare, spare + len(cell["connections"]["Y"])))
+            spare += len(own)
+            cells[name + ".shared"] = {
+                "hide_name": 1, "type": "$mux", "attributes": {},
+                "parameters": {"WIDTH": parameter(len(own))},
+                "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+                "connections": {"A": own, "B": original["connections"]["Y"], "S": nets[f"condition{index}"]["bits"],
+                                "Y": cell["connections"]["Y"]},
+            }
+            table.update({bit: name + ".shared" for bit in cell["connections"]["Y"]})
+            table.update({bit: name for bit in own})
+            cell["connections"]["Y"] = own
+    (work / "flat.json").write_text(json.dumps(design))
+
+
+def prove_relation(work, proof, seconds):
+    # Step 1 proves that the relation holds in every reachable state of the
+    # two copies, with the shared cells. Step 2 reads, inside the mutated
+    # copy, each listed register as the original's value while its condition
+    # holds, which step 1 shows changes no trace, and proves the outputs
+    # equal.
+    work.mkdir(parents=True, exist_ok=True)
+    base = build_base(work)
+    mutate = locate(base, proof["mutation"])
+    gold = copy(work, "gold", "", proof["signals"])
+    copy(work, "gate", mutate, proof["signals"])
+    relation_miter(work, gold, proof)
+    yosys("""read_json gold.json
+read_json gate.json
+read_slang --top proof proof.sv
+hierarchy -top proof
+flatten
+write_json flat.json
+""", work, "flatten")
+    share(work, proof)
+    relation = write_aig(work, "relation")
+
+    started = time.time()
+    text = run(["yosys-abc", "-c", "; ".join(["read_aiger relation.aig", "strash", f"cone -O {relation['bad']}",
+                                              "scleanup", "scorr", "print_stats", "write_aiger reduced.aig"])],
+               work / "reduced.log", work, seconds + 600)
+    latches = re.search(r"lat\s*=\s*(\d+)", text or "")
+    if latches is None:
+        return "relation undecided (correspondence)", mutate
+    # no register left: the output is a constant, which CEC reads; else PDR
+    verdict = abc(["read_aiger reduced.aig", "strash"] +
+                  (["dprove"] if latches.group(1) == "0" else [f"pdr -T {seconds}"]),
+                  work, "relation_abc", seconds + 600)
+    said = {"equivalent": "holds", "not equivalent": "broken"}.get(verdict, verdict)
+    print(f"  relation: {said}, {latches.group(1)} registers after correspondence, "
+          f"{time.time() - started:.0f} s", flush=True)
+    if verdict == "not equivalent":
+        return "relation broken", mutate
+    if verdict != "equivalent":
+        return f"relation {verdict}", mutate
+
+    substitute(work, proof)
+    outputs = write_aig(work, "proof")
+    started = time.time()
+    verdict = abc(["read_aiger proof.aig", "strash", f"cone -O {outputs['trigger']}", "scleanup", "scorr",
+                   "print_stats", f"dprove -T {seconds}"], work, "miter_abc", seconds * 4 + 600)
+    print(f"  outputs: {verdict}, {time.time() - started:.0f} s", flush=True)
+    return verdict, mutate
+
+
 # mutants
 
 SEED = {"age": "u_seed_unit.age", "load_timer": "u_seed_unit.load_timer", "seed_delay": "u_seed_unit.seed_delay",
@@ -384,6 +559,59 @@ def front_gate(number, mutation):
     )
 
 
+def seed_gate(mutation, expect):
+    # Registers behind the seed gate, in both copies, and the relation that
+    # step 1 proves between them. The gate of mutant 103 stays shut in a
+    # reset cycle unless start, chirp_word or an age below 31 opens it; the
+    # original then clears issuing and seed_valid and moves the multiplier's
+    # pipeline. issuing is already low (it ends at age 30), seed_valid is
+    # cleared at the next start, before LOAD_AGE, and the pipeline holds no
+    # value that a run uses: a run issues at slot s = 3*issue_index +
+    # issue_phase from age 10, and the stages are equal from the slot at
+    # which they hold that run's own issues. Slot 1 issues the product
+    # register by a multiplier of 0, so the operand register is left out at
+    # slot 2 and the partial products are 0 in both copies at slot 3.
+    free = ("age", "load_timer", "chirp_enable", "gain_next", "bin", "step", "read_bin", "entry_arriving",
+            "entry_ready", "next_known", "next_length", "length_known", "length", "gain", "slope")
+    unit = free + ("issuing", "issue_phase", "issue_index", "entry", "selected_count", "f0_seed", "k_seed",
+                   "seed_valid", "seed_delay", "seed_amplitude", "seed_phase", "seed_frequency")
+    multiplier = ("multiplicand_reg", "multiplier_reg", "partial_low", "partial_middle", "partial_high",
+                  "sum_low", "partial_high_delayed", "product")
+    slot = "(5'd3 * 5'(G.issue_index) + 5'(G.issue_phase))"
+    return dict(
+        mutation=mutation,
+        signals={**{name: f"u_seed_unit.{name}" for name in unit},
+                 **{name: f"u_seed_unit.u_multiplier.{name}" for name in multiplier}},
+        substitute=[
+            ("1'b1", list(free)),
+            ("1'b1", ["entry", "selected_count", "f0_seed", "k_seed", "issuing", "issue_phase", "issue_index",
+                      "seed_delay", "seed_amplitude", "seed_phase", "seed_frequency"]),
+            ("G.age != 7'd127", ["seed_valid"]),
+            (f"G.issuing & ({slot} >= 5'd1)", ["multiplier_reg"]),
+            (f"G.issuing & ({slot} >= 5'd1) & ({slot} != 5'd2)", ["multiplicand_reg"]),
+            (f"G.issuing & ({slot} >= 5'd2)", ["partial_low", "partial_middle", "partial_high"]),
+            (f"G.issuing & ({slot} >= 5'd3)", ["sum_low", "partial_high_delayed"]),
+            (f"G.issuing & ({slot} >= 5'd4)", ["product"]),
+        ],
+        # the multiplier's products and sums, by index into the list above
+        share=[
+            (4, ("seed_multiplier.sv:24.", "seed_multiplier.sv:25.", "seed_multiplier.sv:26."),
+             ["multiplicand_reg", "multiplier_reg"]),
+            (5, ("seed_multiplier.sv:31.",), ["partial_low", "partial_middle"]),
+            (6, ("seed_multiplier.sv:36.",), ["sum_low", "partial_high_delayed"]),
+        ],
+        # about the original, each a state that must not occur
+        lemmas=[
+            f"G.issuing & ((G.issue_phase == 2'd3) | (G.issue_index > 3'd6) | (G.age > 7'({slot}) + 7'd10))",
+            "G.entry_arriving & (G.age > 7'd8)",
+            "G.entry_ready & (G.age > 7'd9)",
+            f"G.issuing & ({slot} == 5'd2) & (G.multiplier_reg != 15'd0)",
+        ],
+        relation=True,
+        expect=expect,
+    )
+
+
 PROOFS = {
     # A length word before LOAD_AGE goes straight into the lanes' length. The
     # lanes of the chirp before stop at STOP_AGE and those of the new chirp
@@ -402,6 +630,12 @@ PROOFS = {
     # the history word gate held open, through a lane proof's lemmas and substitutions
     "control": {**front_gate(4, ("gate", "u_history.u_word_gate", "or", "A", 0, "const1")),
                 "expect": "not equivalent"},
+    # the seed gate shut during reset
+    "beam-103": seed_gate(("gate", "u_seed_unit.u_seed_gate", "or", "B", 0, "const0"), "equivalent"),
+    # start left out of the seed gate's enable, and the history word gate of
+    # "control", through the relation of mutant 103
+    "control-103": seed_gate(("src", "$or", "seed_unit.sv:96.24-96.52", "A", 0, "const0"), "relation broken"),
+    "control-103-history": seed_gate(("gate", "u_history.u_word_gate", "or", "A", 0, "const1"), "not equivalent"),
 }
 
 
@@ -415,7 +649,8 @@ def main():
     for name in options.names or PROOFS:
         proof = PROOFS[name]
         started = time.time()
-        verdict, mutate = prove(options.work / name, proof, options.seconds)
+        verdict, mutate = (prove_relation if proof.get("relation") else prove)(options.work / name, proof,
+                                                                                 options.seconds)
         failed |= verdict != proof["expect"]
         print(f"{name}: {verdict} ({'as expected' if verdict == proof['expect'] else 'expected ' + proof['expect']}), "
               f"{time.time() - started:.0f} s, {mutate}", flush=True)
