@@ -31,6 +31,9 @@ release 1.0, partition (PASS)       esu_beam  sign-off   +0.068 0      +0.011  0
 release 1.0, top (PASS)             esu       sign-off   +0.081 0      +0.009  0         0     3,096        ``release-1.0.rst``
 lock rule ECO, patched and routed   esu_eco   ECO        -0.130 n/a    +0.010  n/a       0     n/a          ``eco-lock-rule.rst``
 lock rule ECO, repaired (PASS)      esu_eco   sign-off   +0.081 0      +0.009  0         0     3,097        ``eco-lock-rule.rst``
+release 1.1, partition (PASS)       esu_beam  sign-off   +0.068 0      +0.011  0         0     3,809        ``release-1.1.rst``
+release 1.1, top 1.0 (PASS)         esu       sign-off   +0.081 0      +0.009  0         0     3,096        ``release-1.1.rst``
+release 1.1, ECO (PASS)             esu_eco   sign-off   +0.081 0      +0.009  0         0     3,097        ``release-1.1.rst``
 =================================== ========= ========== ====== ====== ======= ========= ===== ============ ==============================
 
 Overflow at the top's global route is the count of over-full edges against

@@ -74,7 +74,11 @@ The release's ECO stage (``flow/eco.tcl``, margins 0 ps) repaired it::
    eco: slew limit                 15          0
 
 It added two buffers and turned one gate of release 1.0 (``_24053_``,
-AOI21xp33) from RVT to LVT in place, and routed 10 nets again. Fill, the
+AOI21xp33) from RVT to LVT in place, and routed 10 nets again. The stage
+judges setup at SS and FF in func mode, and hold at both corners with
+``scan_en`` free, so that the shift paths count. Shift mode's setup, at
+10 ns, is left with more than 3.6 ns in flat timing, and sign-off times both
+modes at both corners. Fill, the
 final database, GDS, views and hand-off copies then followed as at the top.
 
 ========================== ================= ================== =================
