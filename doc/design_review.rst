@@ -203,8 +203,13 @@ with it. Each finding names the case, the fix and the run that covers it.
        ``LOAD_AGE``, as the specification's lane-time rule gives), and both
        designs load the same length at ``LOAD_AGE``, so no output can differ.
      - mutants check of the release run (24 caught); ``make -f
-       tests/formal/formal.mk prove-survivors`` proves 98 and the clock gate
-       mutants 10, 97 and top 23 equivalent. ``prove-beam-103`` proves
+       tests/formal/formal.mk prove-survivors`` proves 98 equivalent. The
+       clock gate mutants 10, 97 and top 23 are not proved: their proofs
+       substitute the original's registers into the mutated copy, and once
+       the flow checks the helper pairs that justify the substitutions,
+       pairs 5, 9 and 10 (interpolation, amplitude products and their sums)
+       stay undecided, so ``prove-survivors`` fails on them (a listed miss).
+       ``prove-beam-103`` proves
        mutant 103 equivalent from all registers at zero, with any inputs and
        resets of any length, by first proving a relation between the two
        copies (every register behind the seed gate equal but

@@ -55,7 +55,7 @@ bench on the RTL, 12 runs                   all pass, 21 s; 900.1 MS/s per beam,
                                             active targets
 coverage, top                               pass (lines and branches at least 90%)
 mutants, top                                29 of 30 and 20 of 20 caught, one more of each
-                                            proved equivalent
+                                            proved equivalent by the check itself
 mutants, partition                          27 of 30 and 17 of 20 caught
 planted fault: no list clearing             six runs fail (false echoes), as required
 =========================================== ============================================
@@ -66,8 +66,7 @@ Surviving mutants
 With the slope case in ``delays``, ``signoff run signoff/esu_beam.toml --only
 mutants`` catches 28 of 30 and 17 of 20 at the partition (partition 24 is now
 caught), and ``signoff run signoff/esu.toml --only mutants`` 29 of 30 and 20
-of 20 at the top, with one more of each proved equivalent as before. The
-survivors and their answers:
+of 20 at the top. The survivors and their answers:
 
 ======================= ============================================ =========================================
 mutant                  change                                       answer
@@ -78,9 +77,10 @@ partition 24            F0 gains 2^-42 cycle per sample when bit 10  caught by `
                         or more)
 partition 98 (control)  a length word that arrives before LOAD_AGE   proved equivalent, ``beam-98``
                         is written into the lanes' length at once
-partition 10, top 23    a lane's front gate stays open whenever      proved equivalent, ``beam-10`` and
-                        reset is released                            ``top-23``
-partition 97 (control)  a lane's front gate stays shut during reset  proved equivalent, ``beam-97``
+partition 10, top 23    a lane's front gate stays open whenever      not proved, a helper pair of ``beam-10``
+                        reset is released                            and ``top-23`` is undecided
+partition 97 (control)  a lane's front gate stays shut during reset  not proved, a helper pair of ``beam-97``
+                                                                     is undecided
 partition 103 (control) the seed gate stays shut during reset        proved equivalent, ``beam-103``
 partition 12            the delay count no longer holds at 2^20      outside the specified chirp lengths
 ======================= ============================================ =========================================
@@ -128,13 +128,57 @@ macro uses them. Lemmas about the original (lanes idle from age 2 to
 LOAD_AGE, the timer and delay count after start_load, a fresh history word
 whenever a lane is live) are proved one by one and then constrain the signal
 correspondence of the two copies. Inside the mutated copy each register that
-may differ is read as the original's value under the condition that its
-helper pair proves equal, which carries the equality through the lanes'
-arithmetic. The control mutant, the history word gate held
-open, goes through a lane proof's lemmas and substitutions and must come out
-not equivalent. ``make -f tests/formal/formal.mk prove-survivors -j 5``, on
-the sources committed with this text (after the release run), took 642 s: ``beam-98`` 260 s, ``beam-10`` 642 s, ``beam-97`` 595 s, ``top-23``
-626 s and the control 491 s.
+may differ is read as the original's value under a condition, which carries
+the equality through the lanes' arithmetic. Each condition has a helper pair,
+the registers of either copy masked by that copy's own condition. The
+substitution changes no trace only if the registers of both copies are equal
+whenever the original's condition holds.
+
+After the signal correspondence, ``prove.py`` proves the outputs equal and
+then checks every helper pair on the same reduced network, with ABC
+``dprove`` and the same time limit. A pair passes when both masked values are
+equal and the registers are also equal under the original's condition alone.
+A check that is not decided fails the proof. Before this check the flow
+proved only the outputs, and nothing showed that the correspondence had made
+the helper pairs equal. The control mutant, the history word gate held open,
+goes through a lane proof's lemmas and substitutions and must come out not
+equivalent.
+
+``make -f tests/formal/formal.mk prove-beam-10 prove-beam-97 prove-top-23
+formal-control -j 2`` with the helper checks and FORMAL_SECONDS at 300 gave
+the results below (``beam-98`` was run beside it). A proof stops at the
+first pair that fails.
+
+============ ============= ====================================== ============================ =======
+proof        outputs       helper pairs                           result                       total
+============ ============= ====================================== ============================ =======
+``beam-98``  equal, 201 s  5 of 5 equal, 0 s                      equivalent                   261 s
+``beam-10``  equal, 548 s  0 to 4 equal, 5 undecided after 300 s  not proved                   999 s
+``beam-97``  equal, 597 s  0 to 4 equal, 5 undecided after 300 s  not proved                   1088 s
+``top-23``   equal, 549 s  0 to 4 equal, 5 undecided after 300 s  not proved                   963 s
+control      differ, 338 s not checked                            not equivalent, as required  418 s
+============ ============= ====================================== ============================ =======
+
+Partition mutants 10 and 97 and top mutant 23 are therefore not proved. In
+``beam-10`` the correspondence leaves the checks of pairs 2, 5, 8, 9 and 10
+open, although it reduces the outputs to a constant. It merges only half the
+bits of pair 5 and none of pair 2. Pairs 8 and 10 are merged, but their
+registers are not yet shown equal under the original's condition alone.
+``dprove`` then proves pair 2 (the phase accumulator) in about 30 s and
+pair 8 (sine and cosine) in 59 s. Pair 5 (the interpolation step and
+point) stays undecided. The remaining checks of ``beam-10`` were run by hand
+after pair 5. Pairs 6, 7, 11 and 12 pass, and pair 9 (the amplitude
+products) and pair 10 (their sums) are undecided as well. The likely cause
+is that pairs 5 and 9 are loaded from multipliers whose inputs are different
+nets in the two copies, so the solver has to prove two multipliers equal.
+Pair 10 is loaded from the registers of pair 9. Pair 5 also stays
+undecided after 300 s with the lemmas folded in as constraints.
+
+To show that the check can fail, ``beam-10`` was run once by hand with the
+delay count substituted in every cycle (condition ``1'b1`` in place of
+``G.active``). Its outputs still came out equal (582 s), and the check of
+helper pair 0 found the two delay counts unequal in frame 1. The flow before
+the check would have reported this proof as equivalent.
 
 ``make -f tests/formal/formal.mk prove-beam-103`` proves mutant 103 in two
 steps on the same two copies, from all registers at zero, with any inputs
@@ -157,18 +201,20 @@ prove two multipliers equal. Signal correspondence (ABC ``scorr``) reduces
 the relation to a constant. Step 2 reads each register of the mutated copy
 that the relation names as the original's value under the relation's
 condition, and signal correspondence proves the partition's outputs equal.
-``make -f tests/formal/formal.mk prove-beam-103 formal-control-103 -j 2
-FORMAL_SECONDS=1200``, on the sources of this text, took 529 s: ``beam-103``
-312 s (step 1 50 s, step 2 161 s, the rest building the copies). Before the
-results were shared, PDR on the relation was still undecided at frame 8
-after 20 minutes.
+This route proves each substituted register equal under its condition as
+part of the relation, so it needs no separate helper check. With
+FORMAL_SECONDS at 300, ``beam-103`` took 264 s (step 1 43 s, step 2 133 s,
+the rest building the copies). Before the results were shared, PDR on the
+relation was still undecided at frame 8 after 20 minutes.
 
 ``make -f tests/formal/formal.mk formal-control-103`` runs two observable
 mutants through the relation of mutant 103, and both must fail. With
 ``start`` left out of the seed gate's enable, PDR finds a trace that breaks
-the relation at frame 263, after the lists have been cleared (149 s). With
+the relation at frame 263, after the lists have been cleared (142 s). With
 the history word gate held open, the relation holds and step 2 finds
-outputs that differ (380 s).
+outputs that differ (326 s). ``make -f tests/formal/formal.mk
+prove-survivors`` runs every proof and control above, those of mutant 103
+included.
 
 Mutant 12 needs a lane that is active without a length at a delay count of
 2^20, that is 65,536 lane times. A chirp in the specified range has at most

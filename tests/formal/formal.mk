@@ -5,7 +5,7 @@ PROVE := python3 tests/formal/prove.py --work $(FORMAL_DIR) --seconds $(FORMAL_S
 
 .PHONY: prove-survivors formal-control $(addprefix prove-,$(SURVIVORS)) prove-beam-103 formal-control-103
 
-prove-survivors: $(addprefix prove-,$(SURVIVORS)) formal-control
+prove-survivors: $(addprefix prove-,$(SURVIVORS)) formal-control prove-beam-103 formal-control-103
 
 $(addprefix prove-,$(SURVIVORS)): prove-%:
 	$(PROVE) $*

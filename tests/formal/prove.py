@@ -156,9 +156,10 @@ def escaped(name):
 
 
 def miter(work, gold, proof):
-    # Outputs in order: trigger, the helper pairs, then the lemmas, which ABC
-    # takes as constraints from the end of the list. "G." stands for each
-    # copy in a helper and for the original in a lemma or a monitor.
+    # Outputs in order: trigger, the helper pairs, one check per pair, then
+    # the lemmas, which ABC takes as constraints from the end of the list.
+    # "G." stands for each copy in a helper and for the original in a lemma
+    # or a monitor.
     ports = gold["ports"]
     signals = proof.get("signals", {})
     exposed = set(signals.values())
@@ -174,6 +175,7 @@ def miter(work, gold, proof):
     lines += [f"  input logic [{width - 1}:0] in{index}," for index, (_, width) in enumerate(inputs)]
     lines += ["  output logic trigger"]
     lines += [f", output logic [255:0] help{index}" for index in range(len(helpers))]
+    lines += [f", output logic unequal{index}" for index in range(len(same))]
     lines += [f", output logic lemma{index}" for index in range(2 * len(lemmas))]
     lines += [");"]
     clock = [index for index, (name, _) in enumerate(inputs) if name == "core_clk"][0]
@@ -216,6 +218,19 @@ def miter(work, gold, proof):
     for index, helper in enumerate(helpers):
         lines.append(f"  assign help{index} = ok ? 256'({helper}) : 256'd0;")
 
+    # Each copy's helper tests its own copy of the condition, so a pair can
+    # be equal while the original's condition holds and the registers
+    # differ. The check of a substitution therefore also compares the
+    # registers under the original's condition, which substitute() uses.
+    plain = len(same) - len(substitutes)
+    for index in range(len(same)):
+        check = f"(help{2 * index} != help{2 * index + 1})"
+        if index >= plain:
+            names = substitutes[index - plain][1]
+            check += (f" | (ok & condition{index - plain} & ({{{', '.join('gold_' + name for name in names)}}} != "
+                      f"{{{', '.join('gate_' + name for name in names)}}}))")
+        lines.append(f"  assign unequal{index} = {check};")
+
     # each lemma also a cycle late, so that the induction step has it on the
     # cycle before as well
     for index, lemma in enumerate(lemmas):
@@ -223,7 +238,7 @@ def miter(work, gold, proof):
         lines.append(f"  always_ff @(posedge clk) lemma{index + len(lemmas)} <= lemma{index};")
     lines.append("endmodule")
     (work / "proof.sv").write_text("\n".join(lines) + "\n")
-    return len(lemmas)
+    return len(lemmas), len(same)
 
 
 def substitute(work, proof):
@@ -267,7 +282,7 @@ def build(work, proof):
     mutate = locate(base, proof["mutation"])
     gold = copy(work, "gold", "", proof.get("signals", {}))
     copy(work, "gate", mutate, proof.get("signals", {}))
-    lemmas = miter(work, gold, proof)
+    lemmas, pairs = miter(work, gold, proof)
     yosys("""read_json gold.json
 read_json gate.json
 read_slang --top proof proof.sv
@@ -296,11 +311,18 @@ write_aiger -zinit -map proof.map proof.aig
     constraints = [outputs[f"lemma{index}"] for index in range(2 * lemmas)]
     if constraints != list(range(max(outputs.values()) - len(constraints) + 1, max(outputs.values()) + 1)):
         sys.exit("lemma outputs are not the last ones")
-    return mutate, outputs, lemmas
+
+    # The map leaves out output bits that synthesis made constant, so the
+    # checks are counted by port order: trigger, then 256 bits per helper.
+    checks = [1 + 256 * 2 * pairs + index for index in range(pairs)]
+    for index, output in enumerate(checks):
+        if outputs.get(f"unequal{index}", output) != output:
+            sys.exit(f"unequal{index} is output {outputs[f'unequal{index}']}, not {output}")
+    return mutate, outputs, lemmas, checks
 
 
 def prove(work, proof, seconds):
-    mutate, outputs, lemmas = build(work, proof)
+    mutate, outputs, lemmas, checks = build(work, proof)
 
     # lemmas about the original alone, each on its own cone
     for index in range(lemmas):
@@ -311,9 +333,25 @@ def prove(work, proof, seconds):
 
     frames = proof.get("frames", 1)
     correspondence = [f"constr -N {2 * lemmas}", f"scorr -c -F {frames}"] if lemmas else [f"scorr -F {frames}"]
-    return abc(["read_aiger proof.aig", "strash"] + correspondence +
-               [f"cone -O {outputs['trigger']}", "scleanup", "print_stats", f"dprove -T {seconds}"],
-               work, "miter_abc", seconds * 4 + 3600), mutate
+    started = time.time()
+    verdict = abc(["read_aiger proof.aig", "strash"] + correspondence +
+                  ["write_aiger reduced.aig", f"cone -O {outputs['trigger']}", "scleanup", "print_stats",
+                   f"dprove -T {seconds}"], work, "miter_abc", seconds * 4 + 3600)
+    print(f"  outputs: {verdict}, {time.time() - started:.0f} s", flush=True)
+    if verdict != "equivalent":
+        return verdict, mutate
+
+    # The output proof only holds if every helper pair is equal on the same
+    # correspondence. A check that stays undecided fails the proof.
+    started = time.time()
+    for index, output in enumerate(checks):
+        verdict = abc(["read_aiger reduced.aig", "strash", f"cone -O {output}", "scleanup", "print_stats",
+                       f"dprove -T {seconds}"], work, f"helper{index}", seconds + 600)
+        if verdict != "equivalent":
+            print(f"  helper pair {index}: {verdict}, {time.time() - started:.0f} s", flush=True)
+            return f"helper pair {index} {verdict}", mutate
+    print(f"  helper pairs: {len(checks)} equal, {time.time() - started:.0f} s", flush=True)
+    return verdict, mutate
 
 
 # relation between the copies
