@@ -204,11 +204,14 @@ with it. Each finding names the case, the fix and the run that covers it.
        designs load the same length at ``LOAD_AGE``, so no output can differ.
      - mutants check of the release run (24 caught); ``make -f
        tests/formal/formal.mk prove-survivors`` proves 98 equivalent. The
-       clock gate mutants 10, 97 and top 23 are not proved: their proofs
-       substitute the original's registers into the mutated copy, and once
-       the flow checks the helper pairs that justify the substitutions,
-       pairs 5, 9 and 10 (interpolation, amplitude products and their sums)
-       stay undecided, so ``prove-survivors`` fails on them (a listed miss).
+       proofs of the clock gate mutants substitute the original's registers
+       into the mutated copy, and the flow now proves every helper pair that
+       justifies a substitution. The mutated copy takes the original's
+       interpolation, amplitude multiplier and adder results only while a
+       proved check shows their operands equal. Mutants 97 and top 23 prove
+       so in two runs each. Mutant 10 proved in one run, but the sums' pair
+       stayed undecided near the 300 s limit in the other, so it is listed
+       as not stably proved.
        ``prove-beam-103`` proves
        mutant 103 equivalent from all registers at zero, with any inputs and
        resets of any length, by first proving a relation between the two

@@ -77,10 +77,9 @@ partition 24            F0 gains 2^-42 cycle per sample when bit 10  caught by `
                         or more)
 partition 98 (control)  a length word that arrives before LOAD_AGE   proved equivalent, ``beam-98``
                         is written into the lanes' length at once
-partition 10, top 23    a lane's front gate stays open whenever      not proved, a helper pair of ``beam-10``
-                        reset is released                            and ``top-23`` is undecided
-partition 97 (control)  a lane's front gate stays shut during reset  not proved, a helper pair of ``beam-97``
-                                                                     is undecided
+partition 10, top 23    a lane's front gate stays open whenever      proved equivalent, ``top-23`` and
+                        reset is released                            ``beam-10`` (in one of two runs)
+partition 97 (control)  a lane's front gate stays shut during reset  proved equivalent, ``beam-97``
 partition 103 (control) the seed gate stays shut during reset        proved equivalent, ``beam-103``
 partition 12            the delay count no longer holds at 2^20      outside the specified chirp lengths
 ======================= ============================================ =========================================
@@ -134,51 +133,68 @@ the registers of either copy masked by that copy's own condition. The
 substitution changes no trace only if the registers of both copies are equal
 whenever the original's condition holds.
 
+The cells that load the interpolation step and point, the amplitude products
+and their sums are shared. While the original's lane is live, the mutated
+copy's word select and interpolation multiplier give the original's result.
+The amplitude multipliers do the same at stage 3 of the lane's pipeline and
+the product adders at stage 4. Each group has a check that the mutated
+copy's cells, as they read the substituted registers, would give the same
+value in those cycles. A multiplier or adder passes by equal operands. The
+word select passes by an equal result, because the word that it does not
+select may be stale. Unlike the shared cells of ``beam-103``, these are not
+traced to registers, so the check needs no rule about what each cell reads.
+
 After the signal correspondence, ``prove.py`` proves the outputs equal and
-then checks every helper pair on the same reduced network, with ABC
-``dprove`` and the same time limit. A pair passes when both masked values are
-equal and the registers are also equal under the original's condition alone.
-A check that is not decided fails the proof. Before this check the flow
-proved only the outputs, and nothing showed that the correspondence had made
-the helper pairs equal. The control mutant, the history word gate held open,
-goes through a lane proof's lemmas and substitutions and must come out not
+then checks every helper pair and every shared group on the same reduced
+network, with ABC ``dprove`` and the same time limit. A pair passes when both
+masked values are equal and the registers are also equal under the
+original's condition alone. A check that is not decided fails the proof. The
+lemmas are folded into the network (ABC ``fold``) before a check takes its
+cone, because ``cone`` keeps only the one output and drops the constraints.
+The control mutant, the history word gate held open, goes through a lane
+proof's lemmas, substitutions and shared cells and must come out not
 equivalent.
 
 ``make -f tests/formal/formal.mk prove-beam-10 prove-beam-97 prove-top-23
-formal-control -j 2`` with the helper checks and FORMAL_SECONDS at 300 gave
-the results below (``beam-98`` was run beside it). A proof stops at the
-first pair that fails.
+formal-control -j 4`` with FORMAL_SECONDS at 300 gave the results below
+(``beam-98`` was run after it). A proof stops at the first check that fails.
 
-============ ============= ====================================== ============================ =======
-proof        outputs       helper pairs                           result                       total
-============ ============= ====================================== ============================ =======
-``beam-98``  equal, 201 s  5 of 5 equal, 0 s                      equivalent                   261 s
-``beam-10``  equal, 548 s  0 to 4 equal, 5 undecided after 300 s  not proved                   999 s
-``beam-97``  equal, 597 s  0 to 4 equal, 5 undecided after 300 s  not proved                   1088 s
-``top-23``   equal, 549 s  0 to 4 equal, 5 undecided after 300 s  not proved                   963 s
-control      differ, 338 s not checked                            not equivalent, as required  418 s
-============ ============= ====================================== ============================ =======
+============ ============= ========================================= ============================ =======
+proof        outputs       checks                                    result                       total
+============ ============= ========================================= ============================ =======
+``beam-98``  equal, 169 s  5 of 5 pairs equal, 0 s                   equivalent                   213 s
+``beam-10``  equal, 480 s  13 of 13 pairs and 3 of 3 groups, 654 s   equivalent                   1202 s
+``beam-97``  equal, 487 s  13 of 13 pairs and 3 of 3 groups, 239 s   equivalent                   798 s
+``top-23``   equal, 503 s  13 of 13 pairs and 3 of 3 groups, 526 s   equivalent                   1098 s
+control      differ, 319 s not checked                               not equivalent, as required  390 s
+============ ============= ========================================= ============================ =======
 
-Partition mutants 10 and 97 and top mutant 23 are therefore not proved. In
-``beam-10`` the correspondence leaves the checks of pairs 2, 5, 8, 9 and 10
-open, although it reduces the outputs to a constant. It merges only half the
-bits of pair 5 and none of pair 2. Pairs 8 and 10 are merged, but their
-registers are not yet shown equal under the original's condition alone.
-``dprove`` then proves pair 2 (the phase accumulator) in about 30 s and
-pair 8 (sine and cosine) in 59 s. Pair 5 (the interpolation step and
-point) stays undecided. The remaining checks of ``beam-10`` were run by hand
-after pair 5. Pairs 6, 7, 11 and 12 pass, and pair 9 (the amplitude
-products) and pair 10 (their sums) are undecided as well. The likely cause
-is that pairs 5 and 9 are loaded from multipliers whose inputs are different
-nets in the two copies, so the solver has to prove two multipliers equal.
-Pair 10 is loaded from the registers of pair 9. Pair 5 also stays
-undecided after 300 s with the lemmas folded in as constraints.
+Before the cells were shared, the correspondence reduced the outputs to a
+constant, but the checks of pair 5 (the interpolation step and point), pair 9
+(the amplitude products) and pair 10 (their sums) stayed undecided after
+300 s in all three proofs. Those registers are loaded from multipliers whose
+operands are different nets in the two copies, so the solver had to prove two
+multipliers equal. The helper checks also ran without the lemmas, which
+``cone`` had dropped. With the shared cells, the correspondence reduces the
+checks of pairs 5 and 9 to constants in every lane proof. ``dprove`` proves
+the other open checks, mostly by PDR. Pair 2 (the phase accumulator) takes
+36 to 65 s, pair 8 (sine and cosine) 63 s and the amplitude group up to
+185 s. Pair 10 takes 201 s in ``beam-97``, 261 s in ``top-23`` and 337 s in
+``beam-10``, so it has the least margin. The time limit of ``dprove`` is not
+exact, and that last check ended with a proof. A second run of ``beam-10``
+and ``top-23`` proved ``top-23`` again (904 s, pair 10 in 186 s) but left
+pair 10 of ``beam-10`` undecided after 407 s, so ``prove-beam-10`` can fail
+when it is run again. The reduction varies between lanes and runs. In a run
+without the word select shared and without the lemmas, pair 5 of ``top-23``
+stayed undecided while the same check was a constant in ``beam-10``.
 
-To show that the check can fail, ``beam-10`` was run once by hand with the
+To show that the checks can fail, ``beam-10`` was run once by hand with the
 delay count substituted in every cycle (condition ``1'b1`` in place of
 ``G.active``). Its outputs still came out equal (582 s), and the check of
-helper pair 0 found the two delay counts unequal in frame 1. The flow before
-the check would have reported this proof as equivalent.
+helper pair 0 found the two delay counts unequal in frame 1. In the same way,
+with the word select and interpolation multiplier shared in every cycle, the
+outputs came out equal (450 s) and the check of that group found unequal
+values in frame 1.
 
 ``make -f tests/formal/formal.mk prove-beam-103`` proves mutant 103 in two
 steps on the same two copies, from all registers at zero, with any inputs

@@ -156,10 +156,10 @@ def escaped(name):
 
 
 def miter(work, gold, proof):
-    # Outputs in order: trigger, the helper pairs, one check per pair, then
-    # the lemmas, which ABC takes as constraints from the end of the list.
-    # "G." stands for each copy in a helper and for the original in a lemma
-    # or a monitor.
+    # Outputs in order: trigger, the helper pairs, one check per pair, one
+    # check per shared group, then the lemmas, which ABC takes as
+    # constraints from the end of the list. "G." stands for each copy in a
+    # helper and for the original in a lemma, a monitor or a condition.
     ports = gold["ports"]
     signals = proof.get("signals", {})
     exposed = set(signals.values())
@@ -170,12 +170,15 @@ def miter(work, gold, proof):
                                           for condition, names in substitutes]
     helpers = [h.replace("G.", f"{copy}_") for h in same for copy in ("gold", "gate")]
     lemmas = [h.replace("G.", "gold_") for h in proof.get("lemmas", [])]
+    shared = proof.get("shared", [])
 
     lines = ["module proof ("]
     lines += [f"  input logic [{width - 1}:0] in{index}," for index, (_, width) in enumerate(inputs)]
+    lines += [f"  input logic operands_differ{index}," for index in range(len(shared))]
     lines += ["  output logic trigger"]
     lines += [f", output logic [255:0] help{index}" for index in range(len(helpers))]
     lines += [f", output logic unequal{index}" for index in range(len(same))]
+    lines += [f", output logic operands{index}" for index in range(len(shared))]
     lines += [f", output logic lemma{index}" for index in range(2 * len(lemmas))]
     lines += [");"]
     clock = [index for index, (name, _) in enumerate(inputs) if name == "core_clk"][0]
@@ -231,6 +234,13 @@ def miter(work, gold, proof):
                       f"{{{', '.join('gate_' + name for name in names)}}}))")
         lines.append(f"  assign unequal{index} = {check};")
 
+    # operands_differ is an input until share_operands() drives it, because
+    # the front end ties an undriven variable to 0
+    for index, (condition, _, _) in enumerate(shared):
+        lines.append(f"  logic shared{index};\n"
+                     f"  assign shared{index} = |({condition.replace('G.', 'gold_')});\n"
+                     f"  assign operands{index} = ok & shared{index} & operands_differ{index};")
+
     # each lemma also a cycle late, so that the induction step has it on the
     # cycle before as well
     for index, lemma in enumerate(lemmas):
@@ -238,7 +248,7 @@ def miter(work, gold, proof):
         lines.append(f"  always_ff @(posedge clk) lemma{index + len(lemmas)} <= lemma{index};")
     lines.append("endmodule")
     (work / "proof.sv").write_text("\n".join(lines) + "\n")
-    return len(lemmas), len(same)
+    return len(lemmas), len(same), len(shared)
 
 
 def substitute(work, proof):
@@ -276,13 +286,90 @@ def substitute(work, proof):
     (work / "flat.json").write_text(json.dumps(design))
 
 
+def share_operands(work, proof):
+    # Inside the mutated copy, the listed cells that load the registers give
+    # the original's result while the group's condition holds. Unlike
+    # share(), the operands are not traced to registers. The group's check
+    # proves instead that each cell, as the mutated copy reads it after
+    # substitution, would give the same value whenever the condition holds:
+    # an arithmetic cell by equal operands, a select by an equal result,
+    # because its unselected input may differ.
+    design = json.loads((work / "flat.json").read_text())
+    module = design["modules"]["proof"]
+    cells = module["cells"]
+    nets = module["netnames"]
+    signals = proof.get("signals", {})
+    # substitute() leaves its new nets unnamed
+    bits = [b for net in nets.values() for b in net["bits"] if isinstance(b, int)]
+    bits += [b for cell in cells.values() for connected in cell["connections"].values() for b in connected
+             if isinstance(b, int)]
+    spare = max(bits) + 1
+    table = drivers(module)
+
+    def fresh(width):
+        nonlocal spare
+        spare += width
+        return list(range(spare - width, spare))
+
+    def cell(kind, connections, **parameters):
+        directions = {port: "output" if port == "Y" else "input" for port in connections}
+        cells[f"$shared_{len(cells)}"] = {"hide_name": 1, "type": kind, "attributes": {},
+                                          "parameters": {key: parameter(value) for key, value in parameters.items()},
+                                          "port_directions": directions, "connections": connections}
+
+    for index, (_, fragments, targets) in enumerate(proof.get("shared", [])):
+        # listed cells in the cone of the registers' inputs
+        registers = {table[b] for name in targets for b in nets["u_gate." + signals[name]]["bits"]}
+        todo = [b for name in registers for b in cells[name]["connections"]["D"]]
+        seen, found = set(), []
+        while todo:
+            bit = todo.pop()
+            if not isinstance(bit, int) or bit in seen or bit not in table:
+                continue
+            seen.add(bit)
+            name = table[bit]
+            source = cells[name]
+            if "dff" in source["type"] or "dlatch" in source["type"] or source["type"].startswith("$mem"):
+                continue
+            if (name.startswith("$flatten\\u_gate.") and source["type"] in ("$mul", "$add", "$sub", "$mux")
+                    and any(f in source["attributes"].get("src", "") for f in fragments) and name not in found):
+                found.append(name)
+            todo += [b for port, connected in source["connections"].items()
+                     if source["port_directions"][port] == "input" for b in connected]
+        if len(found) != len(fragments):
+            sys.exit(f"shared {fragments}: {len(found)} cells load {targets}")
+
+        differ = []
+        for name in found:
+            mutated = cells[name]
+            original = cells[name.replace("\\u_gate.", "\\u_gold.", 1)]
+            if (original["type"], original["parameters"], original["attributes"].get("src")) != \
+                    (mutated["type"], mutated["parameters"], mutated["attributes"].get("src")):
+                sys.exit(f"{name}: no matching cell in the original")
+            own = fresh(len(mutated["connections"]["Y"]))
+            compared = [(own, original["connections"]["Y"])] if mutated["type"] == "$mux" else \
+                [(mutated["connections"][port], original["connections"][port]) for port in ("A", "B")]
+            for mine, theirs in compared:
+                differ += fresh(1)
+                cell("$ne", {"A": mine, "B": theirs, "Y": differ[-1:]},
+                     A_SIGNED=0, B_SIGNED=0, A_WIDTH=len(mine), B_WIDTH=len(mine), Y_WIDTH=1)
+            cell("$mux", {"A": own, "B": original["connections"]["Y"], "S": nets[f"shared{index}"]["bits"],
+                          "Y": mutated["connections"]["Y"]}, WIDTH=len(own))
+            mutated["connections"]["Y"] = own
+        stand_in = module["ports"].pop(f"operands_differ{index}")["bits"]
+        if set(stand_in) & set(table) or stand_in != nets[f"operands_differ{index}"]["bits"]:
+            sys.exit(f"operands_differ{index} is driven in the miter")
+        cell("$reduce_or", {"A": differ, "Y": stand_in}, A_SIGNED=0, A_WIDTH=len(differ), Y_WIDTH=1)
+    (work / "flat.json").write_text(json.dumps(design))
+
+
 def build(work, proof):
     work.mkdir(parents=True, exist_ok=True)
     base = build_base(work)
     mutate = locate(base, proof["mutation"])
     gold = copy(work, "gold", "", proof.get("signals", {}))
     copy(work, "gate", mutate, proof.get("signals", {}))
-    lemmas, pairs = miter(work, gold, proof)
+    lemmas, pairs, groups = miter(work, gold, proof)
     yosys("""read_json gold.json
 read_json gate.json
 read_slang --top proof proof.sv
@@ -291,6 +378,7 @@ flatten
 write_json flat.json
 """, work, "flatten")
     substitute(work, proof)
+    share_operands(work, proof)
     yosys("""read_json flat.json
 hierarchy -top proof
 setundef -undriven -zero
@@ -314,10 +402,13 @@ write_aiger -zinit -map proof.map proof.aig
 
     # The map leaves out output bits that synthesis made constant, so the
     # checks are counted by port order: trigger, then 256 bits per helper.
-    checks = [1 + 256 * 2 * pairs + index for index in range(pairs)]
-    for index, output in enumerate(checks):
-        if outputs.get(f"unequal{index}", output) != output:
-            sys.exit(f"unequal{index} is output {outputs[f'unequal{index}']}, not {output}")
+    checks = [(f"helper pair {index}", f"unequal{index}", f"helper{index}", 1 + 256 * 2 * pairs + index)
+              for index in range(pairs)]
+    checks += [(f"operands {index}", f"operands{index}", f"operands{index}", 1 + 256 * 2 * pairs + pairs + index)
+               for index in range(groups)]
+    for _, port, _, output in checks:
+        if outputs.get(port, output) != output:
+            sys.exit(f"{port} is output {outputs[port]}, not {output}")
     return mutate, outputs, lemmas, checks
 
 
@@ -341,16 +432,20 @@ def prove(work, proof, seconds):
     if verdict != "equivalent":
         return verdict, mutate
 
-    # The output proof only holds if every helper pair is equal on the same
-    # correspondence. A check that stays undecided fails the proof.
+    # The output proof only holds if every helper pair is equal and every
+    # shared cell is shown to give the same value, on the same
+    # correspondence. A check that stays undecided fails the proof. The
+    # lemmas are folded into each check first, because cone keeps only the
+    # one output and drops the constraints.
     started = time.time()
-    for index, output in enumerate(checks):
-        verdict = abc(["read_aiger reduced.aig", "strash", f"cone -O {output}", "scleanup", "print_stats",
-                       f"dprove -T {seconds}"], work, f"helper{index}", seconds + 600)
+    for label, _, log, output in checks:
+        verdict = abc(["read_aiger reduced.aig", "strash"] + (["fold"] if lemmas else []) +
+                      [f"cone -O {output}", "scleanup", "print_stats", f"dprove -T {seconds}"],
+                      work, log, seconds + 600)
         if verdict != "equivalent":
-            print(f"  helper pair {index}: {verdict}, {time.time() - started:.0f} s", flush=True)
-            return f"helper pair {index} {verdict}", mutate
-    print(f"  helper pairs: {len(checks)} equal, {time.time() - started:.0f} s", flush=True)
+            print(f"  {label}: {verdict}, {time.time() - started:.0f} s", flush=True)
+            return f"{label} {verdict}", mutate
+    print(f"  checks: {len(checks)} equal, {time.time() - started:.0f} s", flush=True)
     return verdict, mutate
 
 
@@ -590,6 +685,14 @@ def front_gate(number, mutation):
             ("G.live_stage[5]", ["product_i", "product_q"]),
             ("G.port_enable", ["port_address"]),
             ("|G.read_strobe", ["read_parity"]),
+        ],
+        # the cells that load these registers, from the cycle in which the
+        # original's lane is live or at that stage
+        shared=[
+            ("G.live", ("beam_lane.sv:162.", "beam_lane.sv:163."), ["interpolation_step", "point"]),
+            ("G.live_stage[3]", ("beam_lane.sv:186.", "beam_lane.sv:187.", "beam_lane.sv:188.", "beam_lane.sv:189."),
+             ["i_low", "i_high", "q_low", "q_high"]),
+            ("G.live_stage[4]", ("beam_lane.sv:193.", "beam_lane.sv:194."), ["product_i", "product_q"]),
         ],
         frames=2,
         spacing=True,
