@@ -98,6 +98,20 @@ $(BUILD)/eco/source.sum: FORCE
 $(ECO_SOURCE_DIR)/design.json: $(BUILD)/eco/source.sum
 	python3 scripts/eco_source.py --patch eco/lock_rule.patch --out $(ECO_SOURCE_DIR) $(ECO_COPIED)
 
+# Release 1.2 is built from a copy with both releases' patches applied in order.
+ECO2_SOURCE_DIR := $(BUILD)/eco2/src
+ECO2_PATCHES := eco/lock_rule.patch eco/link_handshake.patch
+
+.PHONY: eco2-source
+eco2-source: $(ECO2_SOURCE_DIR)/design.json
+
+$(BUILD)/eco2/source.sum: FORCE
+	$(call checksum,$(ECO_COPIED) $(ECO2_PATCHES) scripts/eco_source.py scripts/eco_stack.py)
+
+$(ECO2_SOURCE_DIR)/design.json: $(BUILD)/eco2/source.sum
+	python3 scripts/eco_stack.py $(addprefix --patch ,$(ECO2_PATCHES)) --flow-config flow/esu_eco2/config.mk \
+	  --out $(ECO2_SOURCE_DIR) $(ECO_COPIED)
+
 ifdef ECO_SOURCE
 $(SUMS)/synth.sum: $(ECO_SOURCE)/design.json
 endif
@@ -156,10 +170,19 @@ else
 # Functional ECO: the cone that changed between the release's synthesized
 # netlist and the new one replaces the old cone in the release's routed
 # database, and only the nets it touches are routed again.
-$(RESULTS_DIR)/eco_cone.tcl: $(ECO_START_NETLIST) $(RESULTS_DIR)/1_synth.v scripts/eco_cone.py
+$(RESULTS_DIR)/eco_cone.tcl: $(ECO_START_NETLIST) $(RESULTS_DIR)/1_synth.v scripts/eco_cone.py $(if $(ECO_NAME_PREFIX),scripts/eco_netlist.py)
 	@mkdir -p $(LOGS)
 	python3 scripts/eco_cone.py $(ECO_START_NETLIST) $(RESULTS_DIR)/1_synth.v --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --lib $(call library_set,SS) --tcl $@ --json $(RESULTS_DIR)/eco_cone.json 2>&1 | tee $(LOGS)/5_2_eco_cone.log
+	$(if $(ECO_NAME_PREFIX),python3 scripts/eco_netlist.py prefix $(RESULTS_DIR)/eco_cone.json --prefix $(ECO_NAME_PREFIX) \
+	  --tcl $@ 2>&1 | tee -a $(LOGS)/5_2_eco_cone.log)
+
+# A second ECO takes the first one's routed netlist as the old netlist.
+ifdef ECO_LAYOUT_NETLIST
+$(ECO_START_NETLIST): $(ECO_LAYOUT_NETLIST) scripts/eco_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_netlist.py layout $(ECO_LAYOUT_NETLIST) --out $@
+endif
 
 $(SUMS)/route.sum: $(RESULTS_DIR)/eco_cone.tcl FORCE
 	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(ECO_START_DB:.odb=.def) $(RESULTS_DIR)/eco_cone.tcl $(LEVEL_INPUTS) flow/eco_patch.tcl $(LAYOUT_TOOL_SETUP) $(CORNER_SCRIPTS) $(FLOW_SETTINGS))
@@ -341,9 +364,9 @@ reset-sim: $(RESULTS_DIR)/1_synth.v
 	$(RUN_RESET_SIM) $(RESULTS_DIR)/reset_sim $(RESET_SIM_NETLIST)
 
 # The top's final netlist around the partition's, from the same reset
-# sequence. It leaves the scenario side's outputs unknown (a listed miss):
-# the core domain leaves reset while the scenario domain's acknowledge is
-# still unknown, and the gates carry that through the handshake.
+# sequences. On releases 1.0 and 1.1 it leaves the scenario side's outputs
+# unknown (a listed miss): their core side reads the scenario side's
+# acknowledge before the scenario reset has acted. Release 1.2 must pass.
 .PHONY: reset-sim-netlist
 reset-sim-netlist: $(RESULTS_DIR)/6_final.odb $(PARTITION_NETLIST)
 	RESET_TOP_NETLIST=$(RESULTS_DIR)/6_final.v $(RUN_RESET_SIM) $(RESULTS_DIR)/reset_sim_netlist $(PARTITION_NETLIST)
@@ -407,7 +430,9 @@ ci:
 	$(LEVEL_MAKE) LEVEL=esu synth
 	$(SIGNOFF_RUN) signoff/esu.toml --early $(BUILD)/esu/1_synth.v --out $(BUILD)/signoff/ci-esu-early
 	$(LEVEL_MAKE) LEVEL=esu_eco eco-source
-	$(SIGNOFF_RUN) signoff/esu_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_eco-function
+	$(SIGNOFF_RUN) signoff/esu_eco.toml --only lock,design --out $(BUILD)/signoff/ci-esu_eco-function
+	$(LEVEL_MAKE) LEVEL=esu_eco2 eco2-source
+	$(SIGNOFF_RUN) signoff/esu_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_eco2-function
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff:
@@ -419,13 +444,16 @@ signoff:
 	$(LEVEL_MAKE) LEVEL=esu_eco all scan-flush reset-sim
 	$(SIGNOFF_RUN) signoff/esu_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_eco
 	$(LEVEL_MAKE) LEVEL=esu_eco flat-timing check-floorplan eco-abstract eco-abstract-fault
+	$(LEVEL_MAKE) LEVEL=esu_eco2 all scan-flush reset-sim reset-sim-netlist
+	$(SIGNOFF_RUN) signoff/esu_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_eco2
+	$(LEVEL_MAKE) LEVEL=esu_eco2 flat-timing check-floorplan eco-abstract
 
-# The ECO keeps pins and outline, so its abstract must equal the release's
+# An ECO keeps pins and outline, so its abstract must equal release 1.0's
 # but for the header lines; a copy with one pin moved must fail.
 .PHONY: eco-abstract eco-abstract-fault
-eco-abstract: $(BUILD)/esu/handoff/esu.lef $(BUILD)/esu_eco/handoff/esu.lef
-	diff <(grep -v '^#' $(BUILD)/esu/handoff/esu.lef) <(grep -v '^#' $(BUILD)/esu_eco/handoff/esu.lef)
-	@echo "eco-abstract: the abstracts of release 1.0 and of the ECO agree but for their headers"
+eco-abstract: $(BUILD)/esu/handoff/esu.lef $(RESULTS_DIR)/handoff/esu.lef
+	diff <(grep -v '^#' $(BUILD)/esu/handoff/esu.lef) <(grep -v '^#' $(RESULTS_DIR)/handoff/esu.lef)
+	@echo "eco-abstract: the abstracts of release 1.0 and of $(RESULTS_NAME) agree but for their headers"
 
 eco-abstract-fault: $(BUILD)/esu_eco/handoff/esu.lef
 	mkdir -p $(FAULTS)

@@ -1,0 +1,191 @@
+// Each clock may start late and then toggles at least once every TOGGLE
+// steps, so either may run up to TOGGLE times as fast as the other. Each
+// reset pin is low from the start and rises once, after its minimum number of
+// edges. Registers start unconstrained. The receiver, transmitter and
+// executor are free within the enables that the controllers give them.
+module handshake_formal #(
+  parameter int TOGGLE = 3,
+  parameter int BOUND = 255
+);
+
+  // clocks
+  (* anyseq *) logic core_toggle, scen_toggle, core_start, scen_start;
+  logic core_clk = 1'b0;
+  logic scen_clk = 1'b0;
+  logic core_started = 1'b0;
+  logic scen_started = 1'b0;
+  logic [3:0] core_idle = 4'd0;
+  logic [3:0] scen_idle = 4'd0;
+
+  always @($global_clock) begin
+    core_started <= core_started || core_start;
+    scen_started <= scen_started || scen_start;
+    core_clk <= core_clk ^ (core_started && core_toggle);
+    scen_clk <= scen_clk ^ (scen_started && scen_toggle);
+    core_idle <= (core_started && core_toggle) ? 4'd0 : (core_started ? core_idle + 4'd1 : 4'd0);
+    scen_idle <= (scen_started && scen_toggle) ? 4'd0 : (scen_started ? scen_idle + 4'd1 : 4'd0);
+  end
+
+  always @* begin
+    assume (core_idle < TOGGLE);
+    assume (scen_idle < TOGGLE);
+  end
+
+  // reset pins: low from the start, one rise after the minimum length
+  (* anyseq *) logic core_release, scen_release;
+  logic core_rst_n = 1'b0;
+  logic scen_rst_n = 1'b0;
+  logic [2:0] core_reset_edges = 3'd0;
+  logic [2:0] scen_reset_edges = 3'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_edges != 3'd7) core_reset_edges <= core_reset_edges + 3'd1;
+  end
+  always_ff @(posedge scen_clk) begin
+    if (scen_reset_edges != 3'd7) scen_reset_edges <= scen_reset_edges + 3'd1;
+  end
+
+  always @($global_clock) begin
+    core_rst_n <= core_rst_n || (core_release && core_reset_edges >= 3'd4);
+    scen_rst_n <= scen_rst_n || (scen_release && scen_reset_edges >= 3'd3);
+  end
+
+`ifdef FAILING_CASE
+  // The failing case of the design review: the scenario side powers up in
+  // its acknowledge with a write pointer of 3 (initial values set by the
+  // proof script), both clocks run from the start with core_clk three times
+  // as fast, both resets fall together and each rises at its minimum length,
+  // and no synchronizer bit resolves late.
+  logic [7:0] step = 8'd0;
+  always @($global_clock) if (step != 8'hff) step <= step + 8'd1;
+  always @* begin
+    assume (core_start && scen_start);
+    assume (core_toggle);
+    assume (scen_toggle == (step % 3 == 2));
+    assume (core_release && scen_release);
+  end
+`endif
+
+  // the design
+  logic core_rst_sync_n, scen_rst_sync_n;
+  logic core_request, scen_request, scen_acknowledge;
+  logic take_enable, respond_enable, core_pointer_clear;
+  logic scen_port_open, scen_port_open_next, scen_pointer_clear;
+  logic command_write, command_read, command_empty;
+  logic response_write, response_read, response_empty;
+  logic [3:0] command_level, response_level;
+  logic command_reader_zero, response_writer_zero;
+  (* anyseq *) logic receiver_writes, executor_takes, executor_responds, transmitter_reads, executor_idle;
+
+  reset_sync u_core_reset_sync (.clk (core_clk), .async_rst_n (core_rst_n), .rst_n (core_rst_sync_n));
+  reset_sync u_scen_reset_sync (.clk (scen_clk), .async_rst_n (scen_rst_n), .rst_n (scen_rst_sync_n));
+
+  link_scen_control u_link_scen_control (
+    .clk              (scen_clk),
+    .rst_n            (scen_rst_sync_n),
+    .core_request     (core_request),
+`ifdef POINTER_CHECK
+    .core_pointers_zero (command_reader_zero && response_writer_zero),
+`endif
+    .scen_request     (scen_request),
+    .scen_acknowledge (scen_acknowledge),
+    .port_open        (scen_port_open),
+    .port_open_next   (scen_port_open_next),
+    .pointer_clear    (scen_pointer_clear)
+  );
+
+  link_core_control u_link_core_control (
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .scen_request     (scen_request),
+    .scen_acknowledge (scen_acknowledge),
+    .command_empty    (command_empty),
+    .executor_idle    (executor_idle),
+    .core_request     (core_request),
+    .take_enable      (take_enable),
+    .respond_enable   (respond_enable),
+    .pointer_clear    (core_pointer_clear)
+  );
+
+  assign command_write = receiver_writes && scen_port_open && command_level < 4'd8;
+  assign command_read = executor_takes && take_enable && !command_empty;
+  assign response_write = executor_responds && respond_enable && response_level < 4'd8;
+  assign response_read = transmitter_reads && scen_port_open && !response_empty;
+
+  async_fifo #(.WIDTH (1)) u_command_fifo (
+    .write_clk (scen_clk), .write_clear (scen_pointer_clear), .write_enable (command_write),
+    .write_data (1'b0), .write_level (command_level),
+`ifdef POINTER_CHECK
+    .write_peer_zero (command_reader_zero), .read_peer_zero (),
+`endif
+    .read_clk (core_clk), .read_clear (core_pointer_clear), .read_enable (command_read),
+    .read_data (), .read_empty (command_empty)
+  );
+
+  async_fifo #(.WIDTH (1)) u_response_fifo (
+    .write_clk (core_clk), .write_clear (core_pointer_clear), .write_enable (response_write),
+    .write_data (1'b0), .write_level (response_level),
+`ifdef POINTER_CHECK
+    .write_peer_zero (), .read_peer_zero (response_writer_zero),
+`endif
+    .read_clk (scen_clk), .read_clear (scen_pointer_clear), .read_enable (response_read),
+    .read_data (), .read_empty (response_empty)
+  );
+
+  // what has happened: each reset has acted (its domain's registers took it
+  // on an edge); each side cleared its own pointers after its reset and has
+  // not used them since; the handshake is done once both hold together
+  logic core_reset_acted = 1'b0;
+  logic scen_reset_acted = 1'b0;
+  logic scenario_cleared = 1'b0;
+  logic core_cleared = 1'b0;
+  logic handshake_done = 1'b0;
+
+  always_ff @(posedge scen_clk) begin
+    if (!scen_rst_sync_n) scen_reset_acted <= 1'b1;
+    if (scen_reset_acted && scen_rst_sync_n && scen_pointer_clear) begin
+      scenario_cleared <= 1'b1;
+    end else if (!handshake_done && (command_write || response_read)) begin
+      scenario_cleared <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) core_reset_acted <= 1'b1;
+    if (core_reset_acted && core_rst_sync_n && core_pointer_clear) begin
+      core_cleared <= 1'b1;
+    end else if (!handshake_done && (command_read || response_write)) begin
+      core_cleared <= 1'b0;
+    end
+  end
+
+  always @($global_clock) begin
+    if (scenario_cleared && core_cleared) handshake_done <= 1'b1;
+  end
+
+  // (a) no take or respond enable before a completed handshake
+  always @* begin
+    if (core_reset_acted) begin
+      take_safe: assert (!take_enable || handshake_done);
+      respond_safe: assert (!respond_enable || handshake_done);
+    end
+  end
+
+  // (b) the handshake completes within BOUND core_clk edges of the later reset's end
+  logic [8:0] edges_after_reset = 9'd0;
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && scen_rst_n && edges_after_reset != 9'h1ff) edges_after_reset <= edges_after_reset + 9'd1;
+  end
+
+  logic link_open;
+  assign link_open = handshake_done && take_enable && respond_enable && scen_port_open;
+
+`ifdef LIVENESS
+  // the executor is idle unless it has taken a command, which needs the link open
+  always @* begin
+    if (core_reset_acted && !handshake_done) assume (executor_idle);
+    completes: assert (edges_after_reset <= BOUND || link_open);
+  end
+`endif
+
+endmodule
