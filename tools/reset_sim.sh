@@ -1,13 +1,16 @@
 #!/usr/bin/env bash
 # usage: tools/reset_sim.sh WORK [PARTITION_NETLIST]
 # PLATFORM_DIR comes from the Makefile, MEMORY_MODELS names the macro models,
-# RESET_RTL a changed copy of rtl/ to run instead, and RESET_TOP_NETLIST a
-# top netlist to run around PARTITION_NETLIST
+# RESET_RTL a changed copy of rtl/ and RESET_TB of tb/reset/ to run instead,
+# RESET_TOP_NETLIST a top netlist to run around PARTITION_NETLIST, and
+# RESET_ORDERS the top's reset orders, each 'together' or a plusarg NAME=VALUE
 set -euo pipefail
 
 work=$1
 netlist=${2:-}
 rtl=${RESET_RTL:-rtl}
+benches=${RESET_TB:-tb/reset}
+orders=(${RESET_ORDERS:-})
 threads=${NUM_CORES:-4}
 cells=$PLATFORM_DIR/verilog/stdcell
 memories=(${MEMORY_MODELS:-tb/fakeram_256x64.sv tb/fakeram7_256x32.sv})
@@ -37,11 +40,28 @@ run() {
 # the clock gate wrapper instantiates a kit cell, whose model needs the primitives
 kit_models=("$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v")
 
+# the top once, or once in each reset order
+top_runs() {
+  local name=$1
+  shift
+  if ((${#orders[@]} == 0)); then
+    run "$name" esu_reset_tb "$@"
+    return
+  fi
+  for order in "${orders[@]}"; do
+    if [[ $order == together ]]; then
+      run "${name}_together" esu_reset_tb "$@"
+    else
+      run "${name}_${order%%=*}" esu_reset_tb "$@" "+$order"
+    fi
+  done
+}
+
 sources design.json > "$work/esu.f"
-run esu esu_reset_tb -f "$work/esu.f" tb/reset/esu_reset_tb.sv "${memories[@]}" "${kit_models[@]}"
+top_runs esu -f "$work/esu.f" "$benches/esu_reset_tb.sv" "${memories[@]}" "${kit_models[@]}"
 
 sources designs/esu_beam.json > "$work/esu_beam.f"
-run esu_beam esu_beam_reset_tb -f "$work/esu_beam.f" tb/reset/esu_beam_reset_tb.sv "${memories[@]}" \
+run esu_beam esu_beam_reset_tb -f "$work/esu_beam.f" "$benches/esu_beam_reset_tb.sv" "${memories[@]}" \
   "${kit_models[@]}"
 
 # the kit models only the RVT cells, so the LVT ones are renamed copies
@@ -50,12 +70,12 @@ if [[ -n $netlist ]]; then
   for model in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
     sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$model" > "$work/cells/lvt_$(basename "$model")"
   done
-  run esu_beam_netlist esu_beam_reset_tb "$netlist" tb/reset/esu_beam_reset_tb.sv "${memories[@]}" \
+  run esu_beam_netlist esu_beam_reset_tb "$netlist" "$benches/esu_beam_reset_tb.sv" "${memories[@]}" \
     "$cells"/asap7sc7p5t_*.v "$cells/empty.v" "$work"/cells/lvt_*.v
 
   # the top's final netlist around the partition's, where RESET_TOP_NETLIST names it
   if [[ -n ${RESET_TOP_NETLIST:-} ]]; then
-    run esu_netlist esu_reset_tb "$RESET_TOP_NETLIST" "$netlist" tb/reset/esu_reset_tb.sv "${memories[@]}" \
+    top_runs esu_netlist "$RESET_TOP_NETLIST" "$netlist" "$benches/esu_reset_tb.sv" "${memories[@]}" \
       "$cells"/asap7sc7p5t_*.v "$cells/empty.v" "$work"/cells/lvt_*.v
   fi
 fi
