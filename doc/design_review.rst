@@ -251,15 +251,25 @@ with it. Each finding names the case, the fix and the run that covers it.
    * - I6
      - The four-state reset simulation ran the RTL of both levels but no
        netlist of the top. Run on the top's final netlist around the
-       partition's, the scenario side's outputs stay unknown: the core domain
-       leaves reset while the scenario domain's acknowledge is still unknown,
-       and the gates carry it through the link's handshake, where the RTL's
-       ``if`` statements resolve it.
-     - low
-     - None yet, listed as a miss. It shows in release 1.0's netlist and in
-       release 1.1's alike. Gate simulation of the final netlist from random
-       start states (sign-off's ``gatesim``) shows the handshake settling.
-     - ``make LEVEL=esu_eco reset-sim-netlist`` (fails)
+       partition's, the scenario side's outputs stay unknown. First rated low
+       as gate-level pessimism, it is a two-state fault of the handshake:
+       with the scenario side powering up with ``s_ack`` high, ``s_req`` low
+       and a write pointer other than 0, and both resets at their minimum
+       lengths, the core side leaves reset first, takes the stale acknowledge
+       and, 32 cycles after the scenario reset raises ``s_req``, executes the
+       FIFO's unknown words as commands (the failing case of
+       :doc:`specification`, power-up and reset rule).
+     - high
+     - Closed in release 1.2 by the handshake's functional ECO (reviewed as
+       F1 to F7 below). The handshake proof fails on release 1.1's RTL with
+       this case and passes on release 1.2's; the four-state simulation of
+       release 1.2's final netlist passes with both resets falling together
+       and in each order, and fails on release 1.1's
+       (``runs/eco-link-handshake.rst``). It stays listed for releases 1.0
+       and 1.1, with the reset sequence that avoids it in
+       :doc:`integration`.
+     - ``make -f tests/formal/formal.mk prove-handshake``;
+       ``make LEVEL=esu_eco2 reset-sim-netlist``, in ``make signoff``
 
 Review of the release 1.1 lock rule
 -----------------------------------

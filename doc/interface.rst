@@ -180,11 +180,12 @@ Chirp start against register writes
 Each reset against traffic in both FIFOs
    See the link handshake in :doc:`specification`. After a scenario reset the
    host receives no response to a request sent before it, and every command
-   that the core had already received is executed once. After a core reset
-   the commands not yet executed are discarded; a response packet that had
-   started ends with the abort word; no other old response is sent. In both
-   cases ``scen_rx_ready`` stays low until the handshake completes, and no
-   command is executed twice.
+   that the core had already received is executed once; in release 1.2, not
+   those received in the last 32 ``core_clk`` cycles of a handshake. After a
+   core reset the commands not yet executed are discarded; a response packet
+   that had started ends with the abort word; no other old response is sent.
+   In both cases ``scen_rx_ready`` stays low until the scenario side has
+   released, and no command is executed twice.
 
 Reset values
 ------------

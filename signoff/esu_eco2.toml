@@ -47,3 +47,12 @@ max = 500
 [[goal]]
 figure = "bench_relock_samples"
 max = 512
+
+# release 1.1's handshake under release 1.2's bench: the power-up cases
+# execute unknown commands from random start states, which gate simulation
+# of the synthesized netlist shows; the bench's own run starts from zero and
+# does not
+[[fault]]
+patch = "tests/faults/eco2_release_1_1_link.patch"
+build = "make LEVEL=esu_eco2 NUM_CORES=8 synth"
+fails = "gatesim"

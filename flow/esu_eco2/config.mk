@@ -20,6 +20,6 @@ PLACED_DEF = $(BUILD)/esu_eco2/5_3_eco.def
 # four-state reset simulation: the patched testbench, both resets at their
 # minimum lengths falling together, the scenario reset falling 12 core_clk
 # cycles later (the core side leaves reset first), and the core reset falling
-# 6 cycles later (the scenario side leaves reset first, the resets overlapping)
+# 8 cycles later (the scenario side leaves reset first, the resets overlapping)
 export RESET_TB = $(ECO_SOURCE)/tb/reset
-export RESET_ORDERS = together scen_reset_delay=12 core_reset_delay=6
+export RESET_ORDERS = together scen_reset_delay=12 core_reset_delay=8

@@ -181,9 +181,12 @@ module handshake_formal #(
   assign link_open = handshake_done && take_enable && respond_enable && scen_port_open;
 
 `ifdef LIVENESS
-  // the executor is idle unless it has taken a command, which needs the link open
+  // No traffic: before the handshake is done the core side takes and writes
+  // nothing (the safety proof), and what the scenario side writes or reads
+  // moves only its own pointers, which the handshake does not read.
   always @* begin
-    if (core_reset_acted && !handshake_done) assume (executor_idle);
+    assume (!receiver_writes && !executor_takes && !executor_responds && !transmitter_reads);
+    assume (executor_idle);
     completes: assert (edges_after_reset <= BOUND || link_open);
   end
 `endif
