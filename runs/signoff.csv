@@ -47,3 +47,20 @@ esu_eco,setup_slack_ns,0.081313
 esu_eco,synth_cells,18045
 esu_eco,timed_endpoints,24395
 esu_eco,wire_length_um,196023
+esu_eco2,bench_active_targets,40
+esu_eco2,bench_beam_msps,900.1
+esu_eco2,bench_cycles,12700
+esu_eco2,bench_relock_samples,294
+esu_eco2,cell_area_um2,3098.42
+esu_eco2,core_area_um2,110115
+esu_eco2,die_area_um2,111555
+esu_eco2,excepted_endpoints,740
+esu_eco2,exceptions,19
+esu_eco2,hold_slack_ns,0.009408
+esu_eco2,max_delays_ns,11.111
+esu_eco2,period_ns,1.111
+esu_eco2,power_mw,214.332
+esu_eco2,setup_slack_ns,0.077864
+esu_eco2,synth_cells,17799
+esu_eco2,timed_endpoints,24395
+esu_eco2,wire_length_um,197522

@@ -51,8 +51,10 @@ max = 512
 # release 1.1's handshake under release 1.2's bench: the power-up cases
 # execute unknown commands from random start states, which gate simulation
 # of the synthesized netlist shows; the bench's own run starts from zero and
-# does not
+# does not. The copy lacks the kit's large files, so the build makes the kit
+# copy again before it synthesizes.
 [[fault]]
 patch = "tests/faults/eco2_release_1_1_link.patch"
-build = "make LEVEL=esu_eco2 NUM_CORES=8 synth"
+build = "rm -f build/flow/kit.sum && make LEVEL=esu_eco2 NUM_CORES=8 synth"
+needs = ["build/esu_eco2/6_final.v"]
 fails = "gatesim"

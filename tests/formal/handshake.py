@@ -41,6 +41,8 @@ def sby_config(options, rtl):
         defines.append("-DPOINTER_CHECK")
     if options.task == "liveness":
         defines.append("-DLIVENESS")
+    if options.clocks == "specified":
+        defines.append("-DSPECIFIED_CLOCKS")
     if options.task == "case":
         defines.append("-DFAILING_CASE")
     defines = " ".join(defines)
@@ -117,11 +119,13 @@ def main():
     parser.add_argument("--expect", choices=["pass", "fail"], required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--bound", type=int, default=255, help="core_clk edges after the later reset")
+    parser.add_argument("--clocks", choices=["free", "specified"], default="free",
+                        help="free: either clock up to three times the other's rate; specified: scen_clk two to three core_clk periods")
     parser.add_argument("--depth", type=int, default=160, help="steps of the bounded check")
     parser.add_argument("--seconds", type=int, default=3600)
     options = parser.parse_args()
 
-    name = f"{options.task}"
+    name = options.task if options.clocks == "free" else f"{options.task}_{options.clocks}"
     options.work.mkdir(parents=True, exist_ok=True)
     config = options.work / f"{name}.sby"
     config.write_text(sby_config(options, options.rtl.resolve()))

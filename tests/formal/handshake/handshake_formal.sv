@@ -31,6 +31,17 @@ module handshake_formal #(
     assume (scen_idle < TOGGLE);
   end
 
+`ifdef SPECIFIED_CLOCKS
+  // the specified clocks: once started, core_clk toggles every step and
+  // scen_clk every two or three, so a scen_clk period lasts two or three
+  // core_clk periods (3.2 ns is 2.88)
+  always @* begin
+    if (core_started) assume (core_toggle);
+    if (scen_started && scen_toggle) assume (scen_idle >= 4'd1);
+    if (scen_started && scen_idle >= 4'd2) assume (scen_toggle);
+  end
+`endif
+
   // reset pins: low from the start, one rise after the minimum length
   (* anyseq *) logic core_release, scen_release;
   logic core_rst_n = 1'b0;
