@@ -360,6 +360,108 @@ checked against the reference model before the fix.
        bound with the bias.
      - run ``chirps`` (window at the 60 MHz step)
 
+Review of the release 1.2 handshake rule
+----------------------------------------
+
+The handshake's power-up rule (:doc:`specification`, power-up and reset rule
+of the handshake) was reviewed from the requirements, the specification and
+the ECO's patch alone, before the RTL was patched, on a first draft of the
+patch that is described where it differs. The cases worked through were the
+failing case of I6, a stale ``c_req`` of 1 and of 0 seen by a scenario side
+that leaves reset first, each clock starting late, a scenario reset at each
+step of a handshake, each reset alone in mid-traffic, and both resets at
+their minimum lengths falling at offsets from -12 to +12 ``core_clk`` cycles.
+The review simulated the patched controllers, synchronizers and FIFOs about
+11,100 times from random power-up states, with and without late synchronizer
+bits: release 1.1 executed unknown commands in the failing case in 80 of 80
+runs, the patch in none of 160, and no case deadlocked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The draft rule held "in any order and overlap", but a scenario reset
+       falling 70 or more core cycles after the core's at power-up, with
+       ``scen_clk`` running, let a scenario side that had not taken its
+       reset complete a handshake, and an unknown command was executed (1 of
+       60 runs at 70 cycles, 14 of 60 from 76); none up to 68.
+     - high
+     - The rule states its precondition: both reset pins low while the
+       clocks start, as a power-on reset holds them. The specification gives
+       the measured limit.
+     - the proof, whose reset pins are low from the start
+   * - F2
+     - The path with an acknowledge already high at the end of the core's
+       32 cycles is taken after every core reset, not only at power-up, so
+       the scenario side is open for about 35 cycles before the core side
+       opens. A scenario reset in that window loses the commands received in
+       it (up to 7), which release 1.1 executed.
+     - medium
+     - Kept as a cost of the rule. The draft opened at once on an
+       acknowledge seen to rise after the wait; its deeper next-state logic
+       missed setup by 112 ps after the ECO's repair, so the final patch takes
+       the 32 cycles on every handshake, which widens the window. The
+       specification and the interface's reset section now state it.
+     - none in the project; the review's sweep (241 of 1,200 runs lost
+       commands)
+   * - F3
+     - The enables are not gated by the core's synchronized reset, so on the
+       edge where a core reset acts the executor can still take a command or
+       write a response, which can reach the host (release 1.0 and 1.1 alike).
+     - medium
+     - Not changed. A gated enable changes the function of every register
+       that the executor writes, which would have made the ECO about 800
+       gates. The specification allows the ports to work for the two
+       synchronizer cycles after a reset pin falls; the step that promised
+       the gate was taken out of the specification.
+     - listed
+   * - F4
+     - A core reset that acts one cycle after the core side drops ``c_req``
+       lets the scenario side see a one-cycle low and open its ports for one
+       ``scen_clk`` cycle, 11.5 ns after ``core_rst_n`` fell; a command taken
+       then is lost (16 of 282 runs with a second core reset; release 1.1
+       alike).
+     - medium
+     - Not changed. Opening only while ``c_req`` is still low changes the
+       scenario side's ``port_open_next`` and with it the receiver's and
+       transmitter's logic: tried, the ECO grew to 922 gates out and 891 in.
+       The window lies within the specification's few ``scen_clk`` cycles
+       after ``core_rst_n`` falls.
+     - listed
+   * - F5
+     - Completion was measured at up to 81.1 core cycles after the later
+       reset pin's rise, and the longest path by analysis is about 88.
+       After a scenario reset alone the core side first executes the commands
+       already queued, which the controller does not bound.
+     - low
+     - The bound excludes the drain and is set from the liveness proof.
+     - liveness task of the proof
+   * - F6
+     - Wording: the draft's "three successive cycles", "neither side used its
+       pointers in between" (a core side not yet reset may use them), and
+       the costs paragraph.
+     - low
+     - Reworded in the specification.
+     - none needed
+   * - F7
+     - The four-state reset testbench only checked that outputs were known:
+       a deadlock, an unknown command or a reset that never fell passed, and
+       its resets, no longer aligned to clock edges, were a little shorter
+       than the minimums.
+     - medium
+     - Each reset now falls and rises at a falling edge of its own clock and
+       lasts exactly its minimum; a negative delay stops the run; the run
+       fails unless both resets were applied and ``scen_rx_ready`` rose. The
+       fault itself needs chosen power-up values, which the proof's case
+       task and the bench's random starts give.
+     - ``make LEVEL=esu_eco2 reset-sim reset-sim-netlist``
+
 Known weaknesses
 ----------------
 

@@ -12,10 +12,60 @@ derivation of the sizes below in :doc:`floorplan`.
 
 Sign-off figures on this page come from the release run of commit
 ``120fd50`` (``make signoff RELEASE=1`` from a clean checkout, recorded in
-``runs/release-1.0.rst``). Its layouts equal those of the runs recorded in
+``runs/release-1.0.rst``), and those of releases 1.1 and 1.2 from their
+release runs (``runs/release-1.1.rst``, ``runs/release-1.2.rst``). Its layouts equal those of the runs recorded in
 ``runs/signoff-final.rst``, whose figures are in ``runs/signoff.csv``. Pin
 places and sizes are read from the routed top (``build/esu/6_final.def``)
 and the two abstracts.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO of the top on release 1.1's routed layout.
+It changes the link handshake's behaviour at power-up and nothing else
+(:doc:`specification`, power-up and reset rule of the handshake). For a chip
+team:
+
+* Ports, pins, outline and the clock trees are those of releases 1.0 and
+  1.1. The abstract ``handoff/esu_eco2/esu.lef`` equals ``handoff/esu/esu.lef``
+  but for its header lines, and the partition and its views are unchanged.
+* The constraints of both modes equal release 1.1's.
+* The timing views ``handoff/esu_eco2/esu_ss.lib``, ``_tt.lib`` and
+  ``_ff.lib`` replace release 1.1's. The slow view's minimum period of
+  ``core_clk`` rises from 1,034.3 to 1,048.8 ps, below the 1,111 ps period.
+* The chip needs no reset sequence for the handshake: both resets may be
+  released in any order after their minimum lengths, as long as both are low
+  while the clocks start, as a power-on reset holds them.
+* After a core reset, ``scen_rx_ready`` returns up to 128
+  ``core_clk`` cycles after the later reset's release, and the command
+  executor starts taking commands 32 cycles after ``scen_rx_ready`` rises.
+  Commands received in those 32 cycles are lost if a scenario reset follows
+  within them.
+* The scan chains have the lengths and polarities of release 1.0, since no
+  register was added.
+
+Erratum of releases 1.0 and 1.1: handshake at power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 and 1.1 the core side can execute commands that nobody sent,
+and send responses to the host, after power-up. The scenario side's
+registers hold their power-up state until its reset acts, up to three
+``scen_clk`` cycles (9.6 ns) after ``scen_rst_n`` falls with ``scen_clk``
+running. If the core side leaves its reset before that, as it does when both
+resets fall together and are released at their minimum lengths (the core
+side runs 6.7 ns after its pin falls), it can take the scenario side's
+power-up acknowledge as an answer to its request, clear only its own
+pointers and execute the unknown words of the command FIFO 32 cycles later
+(:doc:`design_review`, I6).
+
+A chip that carries release 1.0 or 1.1 avoids it with this reset sequence:
+run both clocks, hold ``scen_rst_n`` low for at least its minimum of
+9.6 ns, and hold ``core_rst_n`` low until at least 13 ns after ``scen_rst_n``
+fell with ``scen_clk`` running (four ``scen_clk`` cycles, so that the
+scenario reset has acted with a cycle to spare before the core side leaves
+its reset), and never less than its own minimum of 4.44 ns. The core side
+then sees the scenario side's reset state (``s_req`` high, ``s_ack`` low) and
+the handshake runs as the steps say. Release 1.2 needs no such sequence.
 
 Release 1.1
 -----------
@@ -41,8 +91,8 @@ It changes the chirp tracker's lock rule and nothing else
 * The scan chains have the lengths and polarities of release 1.0, since no
   register was added.
 
-Everything else on this page holds for both releases. Figures of release 1.1
-come from the ECO's sign-off in ``runs/release-1.1.rst``.
+Everything else on this page holds for all three releases. Figures of
+release 1.1 come from the ECO's sign-off in ``runs/release-1.1.rst``.
 
 Outline and pins
 ----------------

@@ -115,6 +115,82 @@ and prints ``FIGURE relock_samples``. Case generation fails unless the model
 returns to ACQUIRE within 256 samples of each window's start and sets
 ``LOCKED`` within 512 for good. The run fails on release 1.0's rule.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 runs the same runs from the copy with both patches
+(``build/eco2/src``, made by ``make eco2-source``). Its patch changes how
+every run powers up: both resets fall together in the first cycle,
+``core_rst_n`` rises after 4 cycles and ``scen_rst_n`` after 9 (10 ns, the
+first whole cycle past three ``scen_clk`` cycles), so the core side leaves
+reset before the scenario reset has acted. In run ``link`` ``scen_clk`` also
+starts 16 core cycles late, held by bit 27 of the stimulus lines, and
+``scen_rst_n`` stays low for 9 cycles from its start. The first packet of
+every run reads ``ERROR_COUNT``, which must be 0. A word left in the command
+FIFO at power-up and executed counts there, so a handshake that executes
+unknown commands fails every run that checks responses.
+
+The bench's own run starts every register at 0, where the fault cannot
+show. Sign-off's gate simulation runs the same cases from three random start
+states and from all ones. Run with those commands outside sign-off, release
+1.1's synthesized netlist fails the power-up cases from each of the three
+random starts, and its final netlist from one (seed 2, run ``link``); all
+ones never shows the fault, because the
+scenario side's first edge then clears its write pointer. Over 200 random
+starts of release 1.1's RTL, run ``link`` failed 61 times and each other run
+with checked responses 5 times; release 1.2's RTL passed 2,400 runs. The
+failure reads::
+
+   ERROR: response word 1 mismatch: expected 00000000 last 1, got 00000001 last 1
+
+Sign-off of ``esu_eco2`` plants release 1.1's handshake into the copy
+(``tests/faults/eco2_release_1_1_link.patch``), synthesizes it, and requires
+``gatesim`` to fail.
+
+Handshake proof
+~~~~~~~~~~~~~~~
+
+``make -f tests/formal/formal.mk prove-handshake`` proves the power-up rule of
+:doc:`specification` with SymbiYosys, outside ``make signoff``. The harness
+``tests/formal/handshake/handshake_formal.sv`` holds both reset synchronizers,
+both controllers, both FIFOs and, in place of
+``rtl/synchronizer.sv``, a synchronizer whose first stage may take a bit's
+value from before a change. Registers start unconstrained. Each clock may
+start late and then toggles at least once every three steps; each reset pin
+is low from the start for at least its minimum number of edges and rises
+once. Receiver, executor and transmitter are free within the controllers'
+enables.
+
+============================= ============ ===================================================
+task                          engine       claim
+============================= ============ ===================================================
+safety                        PDR          no take or respond enable, once the core reset has
+                                           acted, before both sides have cleared their pointers
+                                           after their own resets without using them between
+liveness                      PDR          with ``scen_clk`` periods of two to three
+                                           ``core_clk`` periods, the link is open within 128
+                                           ``core_clk`` edges of the later reset pin's rise
+                                           (no traffic, executor idle)
+case                          BMC, 160     the failing case of the design review: no violation
+                              steps
+============================= ============ ===================================================
+
+On release 1.1's RTL the safety proof and the case must fail with a trace,
+and the case's trace is the review's: the core side leaves reset, takes the
+stale acknowledge, waits 32 cycles beside a scenario side that has restarted,
+and drains with the write pointer at 3 and the read pointer at 0
+(``runs/eco-link-handshake.rst``). On release 1.2's RTL all three must pass.
+An undecided engine or a time-out fails the target.
+
+The four-state reset simulation of release 1.2 (``make LEVEL=esu_eco2
+reset-sim reset-sim-netlist``, part of ``make signoff``) runs the top's RTL and
+final netlist with both resets at their minimum lengths falling together, the
+scenario reset falling 12 cycles after the core's, and the core reset falling
+8 cycles after the scenario's, and fails unless the link opens. With the core
+reset falling more than 9 cycles after the scenario's, the scenario side
+leaves reset while the core's ``c_req`` is still unknown, and the gates keep
+that unknown; the proof covers those orders in two states.
+
 Mutants
 -------
 

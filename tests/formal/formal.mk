@@ -24,12 +24,12 @@ prove-beam-103:
 formal-control-103:
 	$(PROVE) control-103 control-103-history
 
-# The link handshake's power-up rule (doc/specification.rst): safety and the
-# completion bound proved on release 1.2's RTL, the failing case of the design
-# review checked on both; release 1.1's RTL must fail the safety proof and
-# the case, release 1.2's must pass them.
+# The link handshake's power-up rule (doc/specification.rst): safety with
+# free clocks and the completion bound at the specified clocks proved on
+# release 1.2's RTL, the failing case of the design review checked on both;
+# release 1.1's RTL must fail the safety proof and the case.
 HANDSHAKE := python3 tests/formal/handshake.py
-HANDSHAKE_BOUND := 160
+HANDSHAKE_BOUND := 128
 HANDSHAKE_DIR := $(FORMAL_DIR)/handshake
 
 .PHONY: prove-handshake
@@ -39,5 +39,5 @@ prove-handshake:
 	$(HANDSHAKE) --rtl build/eco/src/rtl --task safety --expect fail --work $(HANDSHAKE_DIR)/release-1.1
 	$(HANDSHAKE) --rtl build/eco2/src/rtl --task case --expect pass --work $(HANDSHAKE_DIR)/release-1.2
 	$(HANDSHAKE) --rtl build/eco2/src/rtl --task safety --expect pass --work $(HANDSHAKE_DIR)/release-1.2
-	$(HANDSHAKE) --rtl build/eco2/src/rtl --task liveness --bound $(HANDSHAKE_BOUND) --expect pass \
-	  --work $(HANDSHAKE_DIR)/release-1.2
+	$(HANDSHAKE) --rtl build/eco2/src/rtl --task liveness --clocks specified --bound $(HANDSHAKE_BOUND) \
+	  --expect pass --work $(HANDSHAKE_DIR)/release-1.2
