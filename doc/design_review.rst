@@ -440,8 +440,9 @@ runs, the patch in none of 160, and no case deadlocked.
        After a scenario reset alone the core side first executes the commands
        already queued, which the controller does not bound.
      - low
-     - The bound excludes the drain and is set from the liveness proof.
-     - liveness task of the proof
+     - The bound excludes the drain and is set at 128 cycles, with margin
+       over the measured 81.1 and the analysis's 88.
+     - the proof's liveness task, which has not decided (listed)
    * - F6
      - Wording: the draft's "three successive cycles", "neither side used its
        pointers in between" (a core side not yet reset may use them), and

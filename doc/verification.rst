@@ -175,6 +175,15 @@ case                          BMC, 160     the failing case of the design review
                               steps
 ============================= ============ ===================================================
 
+The liveness task has not been decided. PDR ran on it for more than an hour
+in several settings (free and specified clocks, bounds of 96, 128 and 255,
+with and without counterexample-guided generalization) and gave no answer,
+so the bound of 128 cycles is not proved, and the target fails there. The
+evidence for the bound is the review's simulations (at most 81.1 cycles
+over about 11,100 runs of the draft) and a bounded check that found no run
+of the specified clocks still closed 96 edges after the later reset within
+its first 236 steps.
+
 On release 1.1's RTL the safety proof and the case must fail with a trace,
 and the case's trace is the review's: the core side leaves reset, takes the
 stale acknowledge, waits 32 cycles beside a scenario side that has restarted,

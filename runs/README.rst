@@ -38,6 +38,10 @@ handshake ECO, enables gated        esu_eco2  cone       n/a    n/a    n/a     n
 handshake ECO, fast path kept       esu_eco2  ECO        -0.112 n/a    +0.010  n/a       0     n/a          ``eco-link-handshake.rst``
 handshake ECO, patched and routed   esu_eco2  ECO        -0.494 n/a    +0.010  n/a       0     n/a          ``eco-link-handshake.rst``
 handshake ECO, repaired (PASS)      esu_eco2  sign-off   +0.078 0      +0.009  0         0     3,098        ``eco-link-handshake.rst``
+release 1.2, partition (PASS)       esu_beam  sign-off   +0.068 0      +0.011  0         0     3,809        ``release-1.2.rst``
+release 1.2, top 1.0 (PASS)         esu       sign-off   +0.081 0      +0.009  0         0     3,096        ``release-1.2.rst``
+release 1.2, ECO 1.1 (PASS)         esu_eco   sign-off   +0.081 0      +0.009  0         0     3,097        ``release-1.2.rst``
+release 1.2, ECO 1.2 (PASS)         esu_eco2  sign-off   +0.078 0      +0.009  0         0     3,098        ``release-1.2.rst``
 =================================== ========= ========== ====== ====== ======= ========= ===== ============ ==============================
 
 Overflow at the top's global route is the count of over-full edges against
