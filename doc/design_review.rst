@@ -442,7 +442,7 @@ runs, the patch in none of 160, and no case deadlocked.
      - low
      - The bound excludes the drain and is set at 128 cycles, with margin
        over the measured 81.1 and the analysis's 88.
-     - the proof's liveness task, which has not decided (listed)
+     - the proof's rise and bound tasks (128 passes, 96 fails)
    * - F6
      - Wording: the draft's "three successive cycles", "neither side used its
        pointers in between" (a core side not yet reset may use them), and

@@ -166,23 +166,28 @@ task                          engine       claim
 ============================= ============ ===================================================
 safety                        PDR          no take or respond enable, once the core reset has
                                            acted, before both sides have cleared their pointers
-                                           after their own resets without using them between
-liveness                      PDR          with ``scen_clk`` periods of two to three
-                                           ``core_clk`` periods, the link is open within 128
-                                           ``core_clk`` edges of the later reset pin's rise
-                                           (no traffic, executor idle)
+                                           without using them since
+rise                          PDR          with ``scen_clk`` periods of two to three
+                                           ``core_clk`` periods and no traffic, the state at
+                                           the step where the later reset pin rises lies in a
+                                           stated set: the later side holds its reset values,
+                                           the earlier side's outputs agree with its state,
+                                           and a side that has cleared has zero pointers
+bound                         BMC, 262     from every state of that set, the link is open
+                              steps        within 128 ``core_clk`` edges (at two steps an edge,
+                                           the check covers all of them); the proved safety is
+                                           taken as given on its runs
 case                          BMC, 160     the failing case of the design review: no violation
                               steps
 ============================= ============ ===================================================
 
-The liveness task has not been decided. PDR ran on it for more than an hour
-in several settings (free and specified clocks, bounds of 96, 128 and 255,
-with and without counterexample-guided generalization) and gave no answer,
-so the bound of 128 cycles is not proved, and the target fails there. The
-evidence for the bound is the review's simulations (at most 81.1 cycles
-over about 11,100 runs of the draft) and a bounded check that found no run
-of the specified clocks still closed 96 edges after the later reset within
-its first 236 steps.
+Together, rise and bound give the completion bound from an unconstrained
+power-up state. An open link stays open, since without a reset neither side
+raises its request again. One PDR proof of the whole bound ran for more than
+an hour in several settings without an answer, which is why it is split. The
+bound check fails at 96 edges (the target requires that too): a core side
+that starts again from its restart path opens 97 edges after the later reset.
+The review's simulations measured at most 81.1 cycles.
 
 On release 1.1's RTL the safety proof and the case must fail with a trace,
 and the case's trace is the review's: the core side leaves reset, takes the

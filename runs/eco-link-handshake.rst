@@ -37,10 +37,22 @@ side drains with three unknown words in the FIFO (``take_enable`` at 825)::
 
 The safety proof's shortest counterexample on release 1.1 is the review's
 other variant: the two synchronized bits change a cycle apart, and the core
-side sees both low and opens. On release 1.2's RTL::
+side sees both low and opens.
 
-   handshake safety on build/eco2/src/rtl: PASS
+The whole target (``prove-handshake``, 8.6 minutes, run after the release
+commit) printed::
+
+   handshake case on build/eco/src/rtl: FAIL, failed handshake_formal.take_safe at step 82
+   handshake safety on build/eco/src/rtl: FAIL, failed handshake_formal.respond_safe, take_safe at step 19
    handshake case on build/eco2/src/rtl: PASS
+   handshake safety on build/eco2/src/rtl: PASS
+   handshake rise on build/eco2/src/rtl: PASS
+   handshake bound on build/eco2/src/rtl: PASS
+   handshake bound on build/eco2/src/rtl: FAIL, failed handshake_formal.opens at step 193
+
+The last line is the bound check at 96 edges, which must fail: from a state
+where the core side counts toward its restart, it opens 97 edges after the
+later reset.
 
 In gate simulation from random start states, the patched bench's power-up
 cases fail on release 1.1's netlists (``doc/verification.rst``, release 1.2).
@@ -183,16 +195,17 @@ reset testbench's new checks            seen to fail: a scenario reset that neve
                                         applied), a negative delay, and release 1.1's RTL
                                         with the scenario reset 12 cycles later (the link
                                         never opens)
-handshake proof                         safety and case PASS on release 1.2's RTL and
-                                        FAIL with the traces above on release 1.1's;
-                                        liveness (the bound) not decided, a listed miss
+handshake proof                         PASS on release 1.2's RTL: safety, rise, bound
+                                        at 128 edges and the case; bound at 96 fails as
+                                        required; release 1.1's RTL fails safety and the
+                                        case with the traces above (8.6 minutes)
 ======================================= ==================================================
 
 Not checked, or failed
 ----------------------
 
-The completion bound of 128 ``core_clk`` cycles is not proved: the proof's
-liveness task gave no answer in more than an hour of PDR in several settings
+A single PDR proof of the completion bound gave no answer in more than an
+hour in several settings; the bound is proved in two parts instead
 (``doc/verification.rst``). The four-state reset simulation keeps unknown
 values when the core reset falls more than 9 cycles after the scenario's, since the scenario side then
 reads a ``c_req`` that no reset has set; the proof covers those orders in two

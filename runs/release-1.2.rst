@@ -77,9 +77,9 @@ Not part of the run
 -------------------
 
 The handshake proof (``make -f tests/formal/formal.mk prove-handshake``) is
-outside ``make signoff``. Its safety and case tasks pass on release 1.2's RTL
-and fail on release 1.1's with the review's trace; its liveness task, the
-completion bound, has not decided (``doc/verification.rst``). CI (``.ci/run``)
+outside ``make signoff``. It passes on release 1.2's RTL, the completion
+bound included, and fails on release 1.1's with the review's trace
+(``runs/eco-link-handshake.rst``). CI (``.ci/run``)
 passed from a clean clone of ``71cb944`` in 11.1 minutes, run beside this
 release run.
 

@@ -24,10 +24,12 @@ prove-beam-103:
 formal-control-103:
 	$(PROVE) control-103 control-103-history
 
-# The link handshake's power-up rule (doc/specification.rst): safety with
-# free clocks and the completion bound at the specified clocks proved on
-# release 1.2's RTL, the failing case of the design review checked on both;
-# release 1.1's RTL must fail the safety proof and the case.
+# The link handshake's power-up rule (doc/specification.rst). Safety with
+# free clocks; the completion bound at the specified clocks in two parts: the
+# state at the later reset pin's rise lies in a stated set (PDR), and from
+# every state of that set the link opens within the bound (bounded model
+# check over the whole bound). The failing case of the design review is
+# checked on both releases; release 1.1's RTL must fail safety and the case.
 HANDSHAKE := python3 tests/formal/handshake.py
 HANDSHAKE_BOUND := 128
 HANDSHAKE_DIR := $(FORMAL_DIR)/handshake
@@ -39,5 +41,8 @@ prove-handshake:
 	$(HANDSHAKE) --rtl build/eco/src/rtl --task safety --expect fail --work $(HANDSHAKE_DIR)/release-1.1
 	$(HANDSHAKE) --rtl build/eco2/src/rtl --task case --expect pass --work $(HANDSHAKE_DIR)/release-1.2
 	$(HANDSHAKE) --rtl build/eco2/src/rtl --task safety --expect pass --work $(HANDSHAKE_DIR)/release-1.2
-	$(HANDSHAKE) --rtl build/eco2/src/rtl --task liveness --clocks specified --bound $(HANDSHAKE_BOUND) \
-	  --expect pass --work $(HANDSHAKE_DIR)/release-1.2
+	$(HANDSHAKE) --rtl build/eco2/src/rtl --task rise --clocks specified --expect pass --work $(HANDSHAKE_DIR)/release-1.2
+	$(HANDSHAKE) --rtl build/eco2/src/rtl --task bound --clocks specified --bound $(HANDSHAKE_BOUND) --expect pass \
+	  --work $(HANDSHAKE_DIR)/release-1.2
+	$(HANDSHAKE) --rtl build/eco2/src/rtl --task bound --clocks specified --bound 96 --expect fail \
+	  --work $(HANDSHAKE_DIR)/release-1.2-bound-96

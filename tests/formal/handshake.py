@@ -2,7 +2,10 @@
 """Proofs of the link handshake's power-up rule on one copy of the RTL.
 
 safety: no take or respond enable before a completed handshake, by PDR.
-liveness: the link is open within --bound core_clk edges of the later reset, by PDR.
+rise: the state at the later reset pin's rise lies in a stated set, by PDR.
+bound: from every state of that set the link opens within --bound edges, by a
+bounded model check of 2 * bound + 6 steps, which covers them at the
+specified clocks.
 case: the failing case of the design review, by bounded model check.
 
 --expect pass needs a proof (or, for case, no failure in the bound);
@@ -25,6 +28,31 @@ TRACE_SIGNALS = [
     "u_command_fifo.write_binary", "u_command_fifo.read_binary", "command_empty", "handshake_done",
 ]
 
+# registers that the rise lemma and the bound check read, on the flattened design
+PROBES = [
+    ("probe_core_state", "u_link_core_control.state"),
+    ("probe_core_count", "u_link_core_control.request_count"),
+    ("probe_core_seen", "u_link_core_control.scen_request_seen"),
+    ("probe_core_stage1", "u_core_reset_sync.stage1"),
+    ("probe_core_stage2", "u_core_reset_sync.stage2"),
+    ("probe_scen_state", "u_link_scen_control.state"),
+    ("probe_scen_stage1", "u_scen_reset_sync.stage1"),
+    ("probe_scen_stage2", "u_scen_reset_sync.stage2"),
+    ("probe_command_read_binary", "u_command_fifo.read_binary"),
+    ("probe_command_read_gray", "u_command_fifo.read_gray"),
+    ("probe_response_write_binary", "u_response_fifo.write_binary"),
+    ("probe_response_write_gray", "u_response_fifo.write_gray"),
+    ("probe_command_write_binary", "u_command_fifo.write_binary"),
+    ("probe_command_write_gray", "u_command_fifo.write_gray"),
+    ("probe_response_read_binary", "u_response_fifo.read_binary"),
+    ("probe_response_read_gray", "u_response_fifo.read_gray"),
+]
+
+# harness registers that start free in the bound check, constrained by the set
+FREE_AT_RISE = ["core_started", "scen_started", "core_idle", "scen_idle", "core_rst_n", "scen_rst_n",
+                "core_reset_acted", "scen_reset_acted", "scenario_cleared", "core_cleared", "handshake_done",
+                "core_clk", "scen_clk"]
+
 # the failing case's power-up values, on the flattened design
 CASE_INIT = [
     ("1'b1", "u_link_scen_control.scen_acknowledge"),
@@ -39,21 +67,27 @@ def sby_config(options, rtl):
     defines = []
     if "core_pointers_zero" in (rtl / "link_scen_control.sv").read_text():
         defines.append("-DPOINTER_CHECK")
-    if options.task == "liveness":
-        defines.append("-DLIVENESS")
     if options.clocks == "specified":
         defines.append("-DSPECIFIED_CLOCKS")
     if options.task == "case":
         defines.append("-DFAILING_CASE")
+    if options.task in ("rise", "bound"):
+        defines += ["-DFROM_RISE", "-DRISE_LEMMA" if options.task == "rise" else "-DFROM_RISE_CHECK"]
     defines = " ".join(defines)
     if options.task == "case":
         mode = f"mode bmc\ndepth {options.depth}"
         engine = "smtbmc yices"
         init = "flatten\n" + "".join(f"setattr -set init {value} w:{wire}\n" for value, wire in CASE_INIT)
+    elif options.task == "bound":
+        mode = f"mode bmc\ndepth {2 * options.bound + 6}"
+        engine = "smtbmc yices"
+        init = ("flatten\n" + "".join(f"connect -set {probe} {wire}\n" for probe, wire in PROBES)
+                + "".join(f"setattr -unset init w:{wire}\n" for wire in FREE_AT_RISE))
     else:
         mode = "mode prove"
         engine = "abc pdr"
-        init = ""
+        init = ("flatten\n" + "".join(f"connect -set {probe} {wire}\n" for probe, wire in PROBES)
+                if options.task == "rise" else "")
     files = [HERE / "handshake_formal.sv", HERE / "sync_meta.sv"] + [rtl / name for name in RTL_FILES]
     return f"""[options]
 {mode}
@@ -115,7 +149,7 @@ def trace_table(vcd):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", type=Path, required=True)
-    parser.add_argument("--task", choices=["safety", "liveness", "case"], required=True)
+    parser.add_argument("--task", choices=["safety", "rise", "bound", "case"], required=True)
     parser.add_argument("--expect", choices=["pass", "fail"], required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--bound", type=int, default=255, help="core_clk edges after the later reset")

@@ -175,10 +175,17 @@ module handshake_formal #(
   end
 
   // (a) no take or respond enable before a completed handshake
+  // the bound check starts from a set of states that the rise lemma covers,
+  // and takes the proved safety as given on its runs
   always @* begin
     if (core_reset_acted) begin
+`ifdef FROM_RISE_CHECK
+      assume (!take_enable || handshake_done);
+      assume (!respond_enable || handshake_done);
+`else
       take_safe: assert (!take_enable || handshake_done);
       respond_safe: assert (!respond_enable || handshake_done);
+`endif
     end
   end
 
@@ -191,15 +198,69 @@ module handshake_formal #(
   logic link_open;
   assign link_open = handshake_done && take_enable && respond_enable && scen_port_open;
 
-`ifdef LIVENESS
-  // No traffic: before the handshake is done the core side takes and writes
-  // nothing (the safety proof), and what the scenario side writes or reads
-  // moves only its own pointers, which the handshake does not read.
+`ifdef FROM_RISE
+  // The bound in two parts. RISE_LEMMA: at the step where the later reset pin
+  // rises, the state lies in rise_state. FROM_RISE_CHECK: from any state in
+  // rise_state, with both pins high, the link opens within BOUND core_clk
+  // edges. The probes are connected to the controllers' and FIFOs' registers
+  // by the proof script after flattening.
+  logic [2:0] probe_core_state;
+  logic [4:0] probe_core_count;
+  logic probe_core_seen, probe_core_stage1, probe_core_stage2;
+  logic [1:0] probe_scen_state;
+  logic probe_scen_stage1, probe_scen_stage2;
+  logic [3:0] probe_command_read_binary, probe_command_read_gray, probe_response_write_binary, probe_response_write_gray;
+  logic [3:0] probe_command_write_binary, probe_command_write_gray, probe_response_read_binary, probe_response_read_gray;
+
+  logic core_reset_state, scen_reset_state, core_pointers_cleared, scen_pointers_cleared;
+  logic core_held, scen_held, core_later, scen_later, core_consistent, scen_consistent, rise_state;
+
+  assign core_reset_state = probe_core_state == 3'd0 && core_request && !probe_core_seen && probe_core_count == 5'd0;
+  assign scen_reset_state = probe_scen_state == 2'd0 && scen_request && !scen_acknowledge;
+  assign core_pointers_cleared = probe_command_read_binary == 4'd0 && probe_command_read_gray == 4'd0 &&
+                                 probe_response_write_binary == 4'd0 && probe_response_write_gray == 4'd0;
+  assign scen_pointers_cleared = probe_command_write_binary == 4'd0 && probe_command_write_gray == 4'd0 &&
+                                 probe_response_read_binary == 4'd0 && probe_response_read_gray == 4'd0;
+
+  // a side whose synchronized reset is still low holds its reset values
+  assign core_held = (probe_core_stage1 || !probe_core_stage2) && (probe_core_stage2 || core_reset_state);
+  assign scen_held = (probe_scen_stage1 || !probe_scen_stage2) && (probe_scen_stage2 || scen_reset_state);
+  assign core_later = !probe_core_stage1 && !probe_core_stage2 && core_reset_state &&
+                      (!core_cleared || core_pointers_cleared);
+  assign scen_later = !probe_scen_stage1 && !probe_scen_stage2 && scen_reset_state &&
+                      (!scenario_cleared || scen_pointers_cleared);
+
+  // the side that left reset first, while the other was in reset
+  assign core_consistent = probe_core_state <= 3'd2 && (probe_core_state == 3'd2 ? !core_request : core_request) &&
+                           (probe_core_state == 3'd0 || core_cleared) && (!core_cleared || core_pointers_cleared);
+  assign scen_consistent = (probe_scen_state == 2'd0 ? scen_request && !scen_acknowledge :
+                            probe_scen_state == 2'd3 ? !scen_request && !scen_acknowledge : scen_acknowledge) &&
+                           (probe_scen_state == 2'd0 || scenario_cleared) && (!scenario_cleared || scen_pointers_cleared);
+
+  assign rise_state = core_reset_acted && scen_reset_acted && core_held && scen_held &&
+                      (!handshake_done || (core_cleared && scenario_cleared)) &&
+                      ((core_later && scen_consistent) || (scen_later && core_consistent));
+`endif
+
+`ifdef RISE_LEMMA
+  logic both_released = 1'b0;
+  always @($global_clock) both_released <= core_rst_n && scen_rst_n;
+  always @* begin
+    assume (!receiver_writes && !executor_takes && !executor_responds && !transmitter_reads);
+    if (core_rst_n && scen_rst_n && !both_released) rise: assert (rise_state);
+  end
+`endif
+
+`ifdef FROM_RISE_CHECK
+  logic first_step = 1'b1;
+  always @($global_clock) first_step <= 1'b0;
   always @* begin
     assume (!receiver_writes && !executor_takes && !executor_responds && !transmitter_reads);
     assume (executor_idle);
-    completes: assert (edges_after_reset <= BOUND || link_open);
+    if (first_step) assume (rise_state && core_rst_n && scen_rst_n && core_started && scen_started);
+    opens: assert (edges_after_reset <= BOUND || link_open);
   end
 `endif
+
 
 endmodule
