@@ -47,6 +47,8 @@ export CTS_MAX_SLEW ?= 60
 export CTS_CLUSTER_DIAMETER ?=
 export CTS_REGISTER_TREE_MACROS ?=
 export CTS_MEMORY_BUF_OFFSET ?= 3.0
+# the clock tree step; a level whose memories have clock gates names its own
+CTS_SCRIPT ?= flow/cts.tcl
 export SETUP_SLACK_MARGIN ?= 0
 export HOLD_SLACK_MARGIN ?= 0
 export CROSSTALK_REPAIR ?= 1
@@ -112,6 +114,22 @@ $(ECO2_SOURCE_DIR)/design.json: $(BUILD)/eco2/source.sum
 	python3 scripts/eco_stack.py $(addprefix --patch ,$(ECO2_PATCHES)) --flow-config flow/esu_eco2/config.mk \
 	  --out $(ECO2_SOURCE_DIR) $(ECO_COPIED)
 
+# Release 1.3 revises the partition for power: its patch comes after both
+# releases' patches in a copy of its own, which holds the partition esu_beam2
+# and the top that instantiates it.
+ECO3_SOURCE_DIR := $(BUILD)/eco3/src
+ECO3_PATCHES := $(ECO2_PATCHES) eco/partition_power.patch
+
+.PHONY: eco3-source
+eco3-source: $(ECO3_SOURCE_DIR)/design.json
+
+$(BUILD)/eco3/source.sum: FORCE
+	$(call checksum,$(ECO_COPIED) $(ECO3_PATCHES) scripts/eco_source.py scripts/eco_stack.py)
+
+$(ECO3_SOURCE_DIR)/design.json: $(BUILD)/eco3/source.sum
+	python3 scripts/eco_stack.py $(addprefix --patch ,$(ECO3_PATCHES)) --flow-config flow/esu3/config.mk \
+	  --out $(ECO3_SOURCE_DIR) $(ECO_COPIED)
+
 ifdef ECO_SOURCE
 $(SUMS)/synth.sum: $(ECO_SOURCE)/design.json
 endif
@@ -140,11 +158,11 @@ $(RESULTS_DIR)/3_place.odb: $(SUMS)/place.sum
 cts: $(RESULTS_DIR)/4_cts.odb
 
 $(SUMS)/cts.sum: $(RESULTS_DIR)/3_place.odb FORCE
-	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/3_place.def $(LEVEL_INPUTS) $(RESULTS_DIR)/3_place.v $(SDC_FILE) flow/cts.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS),$(CORNERS))
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/3_place.def $(LEVEL_INPUTS) $(RESULTS_DIR)/3_place.v $(SDC_FILE) $(CTS_SCRIPT) $(CORNER_SCRIPTS) $(FLOW_SETTINGS),$(CORNERS))
 
 $(RESULTS_DIR)/4_cts.odb: $(SUMS)/cts.sum
 	@mkdir -p $(LOGS)
-	$(RUN_LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	$(RUN_LAYOUT) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/4_cts.log
 
 # global route and repair on its wires
 grt: $(RESULTS_DIR)/5_1_grt.odb
@@ -159,7 +177,16 @@ $(RESULTS_DIR)/5_1_grt.odb: $(SUMS)/grt.sum
 # detailed route
 route: $(RESULTS_DIR)/5_2_route.odb
 
-ifndef ECO_START_DB
+ifdef SWAP_START_DB
+# A revised partition with the same abstract takes the old one's place in a
+# routed top; nothing else changes.
+$(SUMS)/route.sum: FORCE
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(SWAP_START_DB:.odb=.def) $(LEVEL_INPUTS) flow/swap_partitions.tcl $(FLOW_SETTINGS))
+
+$(RESULTS_DIR)/5_2_route.odb: $(SUMS)/route.sum
+	@mkdir -p $(LOGS)
+	$(RUN_LAYOUT) flow/swap_partitions.tcl 2>&1 | tee $(LOGS)/5_2_swap.log
+else ifndef ECO_START_DB
 $(SUMS)/route.sum: $(RESULTS_DIR)/5_1_grt.odb FORCE
 	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/5_1_grt.def $(LEVEL_INPUTS) $(RESULTS_DIR)/5_1_grt.v $(SDC_FILE) flow/detail_route.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS),$(CORNERS))
 
@@ -322,6 +349,16 @@ run-pictures:
 	cp $(BUILD)/esu/6_final_small.png runs/esu_final.png
 	convert $(BUILD)/esu_beam/6_final_small.png -resize 50% -colors 64 runs/esu_beam_final.png
 
+# clock latency at the registers and the memories' clock pins, one corner a
+# session on the parasitics extracted for the hand-off views
+.PHONY: clock-latency
+clock-latency: $(foreach view,ss ff,$(RESULTS_DIR)/clock_latency_$(view).log)
+
+$(RESULTS_DIR)/clock_latency_%.log: $(VIEWS)/$(DESIGN_NAME)_%.spef flow/clock_latency.tcl
+	CORNERS=$(view_corner_$*) LATENCY_SPEF=$< $(RUN_LAYOUT) flow/clock_latency.tcl > $@.new 2>&1
+	grep '^clock_latency:' $@.new
+	mv $@.new $@
+
 # Vt census of every netlist and layout handed over: synthesized and placed,
 # then the final netlist and layout, whose census goes with the hand-off views
 census: $(RESULTS_DIR)/vt_census.txt
@@ -341,7 +378,7 @@ $(VIEWS)/vt_census.txt: $(RESULTS_DIR)/6_final.odb scripts/vt_census.py
 check-floorplan: $(PLACED_DEF:.def=.odb)
 	python3 scripts/check_floorplan.py --config $(FLOORPLAN_CONFIG) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)$(if $(PARTITION_NETLIST), \
-	  --top --partition $(PARTITION_NETLIST:.v=.def)$(if $(wildcard $(RESULTS_DIR)/6_final.def), --routed $(RESULTS_DIR)/6_final.def))
+	  --top --partition $(PARTITION_NETLIST:.v=.def) --partition-master $(SCAN_PARTITION_MASTER)$(if $(wildcard $(RESULTS_DIR)/6_final.def), --routed $(RESULTS_DIR)/6_final.def))
 
 early: $(RESULTS_DIR)/3_place.odb
 	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_NAME).early

@@ -787,7 +787,9 @@ def main():
     parser.add_argument("--top", action="store_true", help="hold a top level with its partitions instead of a partition")
     parser.add_argument("--partition", help="top only: the partition's DEF, whose chains the top's chains pass through")
     parser.add_argument("--routed", help="top only: DEF after routing")
+    parser.add_argument("--partition-master", default=PARTITION_MASTER, help="top only: the partitions' cell")
     options = parser.parse_args()
+    globals()["PARTITION_MASTER"] = options.partition_master
 
     settings = read_config(options.config)
     sizes, classes = read_lef(options.lef)

@@ -8,6 +8,20 @@ import sys
 from pathlib import Path
 
 
+def relocate(path, out):
+    """The copy's design description, with paths counting from the project's root."""
+    prefix = out.as_posix().rstrip("/") + "/"
+    design = json.loads(path.read_text())
+    design["files"] = [prefix + f for f in design["files"]]
+    bench = design["bench"]
+    bench["files"] = [prefix + f for f in bench["files"]]
+    bench["data"] = [prefix + f for f in bench["data"]]
+    bench["plusargs"] = [f"{p} +cases={prefix}tests/cases" for p in bench["plusargs"]]
+    design["spec"] = prefix + design["spec"]
+    design["model"] = prefix + design["model"]
+    return design
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", type=Path, required=True)
@@ -27,16 +41,7 @@ def main():
                    check=True)
     subprocess.run([sys.executable, "-m", "model.cases"], cwd=out, check=True)
 
-    # paths of the copy's design description count from the project's root
-    prefix = out.as_posix().rstrip("/") + "/"
-    design = json.loads((out / "design.json").read_text())
-    design["files"] = [prefix + f for f in design["files"]]
-    bench = design["bench"]
-    bench["files"] = [prefix + f for f in bench["files"]]
-    bench["data"] = [prefix + f for f in bench["data"]]
-    bench["plusargs"] = [f"{p} +cases={prefix}tests/cases" for p in bench["plusargs"]]
-    design["spec"] = prefix + design["spec"]
-    design["model"] = prefix + design["model"]
+    design = relocate(out / "design.json", out)
     design["flow"]["config"] = "flow/esu_eco/config.mk"
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_source: {len(options.files)} files copied to {out}, {options.patch} applied, cases written again")

@@ -6,6 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from eco_source import relocate
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -22,6 +24,11 @@ def main():
         subprocess.run(["patch", "-s", "-p1", "--no-backup-if-mismatch", "-d", str(options.out), "-i",
                         str(patch.resolve())], check=True)
     subprocess.run([sys.executable, "-m", "model.cases"], cwd=options.out, check=True)
+
+    # design descriptions that a later patch adds
+    for path in sorted((options.out / "designs").glob("*.json")):
+        if path.relative_to(options.out).as_posix() not in options.files:
+            path.write_text(json.dumps(relocate(path, options.out), indent=2) + "\n")
 
     design_file = options.out / "design.json"
     design = json.loads(design_file.read_text())
