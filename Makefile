@@ -455,8 +455,8 @@ SIGNOFF_RUN = $(CALLER_ENV) signoff run
 # RELEASE=1 holds both levels to the release bars, with nothing open
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
-# what CI runs on every landing: function, the partition through placement and
-# its equivalence to the RTL, the early sign-off of both levels and the floorplan check
+# what CI runs on every landing: function of every level, the partitions through placement and
+# their equivalence to the RTL, the early sign-off and the floorplan checks, and the lockstep test
 ci:
 	python3 -m unittest -q model.test_esu_model
 	python3 -m model.cases > /dev/null
@@ -470,6 +470,11 @@ ci:
 	$(SIGNOFF_RUN) signoff/esu_eco.toml --only lock,design --out $(BUILD)/signoff/ci-esu_eco-function
 	$(LEVEL_MAKE) LEVEL=esu_eco2 eco2-source
 	$(SIGNOFF_RUN) signoff/esu_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_eco2-function
+	$(LEVEL_MAKE) LEVEL=esu_beam2 eco3-source
+	$(SIGNOFF_RUN) signoff/esu_beam2.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_beam2-function
+	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep
+	$(LEVEL_MAKE) LEVEL=esu_beam2 place census check-floorplan equivalence
+	$(SIGNOFF_RUN) signoff/esu_beam2.toml --early $(BUILD)/esu_beam2/3_place.def --out $(BUILD)/signoff/ci-esu_beam2-early
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff:
@@ -484,6 +489,27 @@ signoff:
 	$(LEVEL_MAKE) LEVEL=esu_eco2 all scan-flush reset-sim reset-sim-netlist
 	$(SIGNOFF_RUN) signoff/esu_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_eco2
 	$(LEVEL_MAKE) LEVEL=esu_eco2 flat-timing check-floorplan eco-abstract
+	$(LEVEL_MAKE) LEVEL=esu_beam2 eco3-source
+	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep lockstep-fault
+	$(LEVEL_MAKE) LEVEL=esu_beam2 all scan-flush reset-sim clock-latency partition-abstract partition-abstract-fault
+	$(SIGNOFF_RUN) signoff/esu_beam2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_beam2
+	$(LEVEL_MAKE) LEVEL=esu3 all scan-flush reset-sim reset-sim-netlist
+	$(SIGNOFF_RUN) signoff/esu3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu3
+	$(LEVEL_MAKE) LEVEL=esu3 flat-timing check-floorplan eco-abstract
+
+# A revised partition keeps release 1.0's pins and outline, so its abstract
+# must equal release 1.0's but for the header lines and the cell's name; a
+# copy with one pin moved must fail.
+.PHONY: partition-abstract partition-abstract-fault
+partition-abstract: $(BUILD)/esu_beam/handoff/esu_beam.lef $(HANDOFF)/$(DESIGN_NAME).lef
+	diff <(grep -v '^#' $< | sed 's/\<esu_beam\>/$(DESIGN_NAME)/g') <(grep -v '^#' $(HANDOFF)/$(DESIGN_NAME).lef)
+	@echo "partition-abstract: the abstracts of esu_beam and $(DESIGN_NAME) agree but for their headers and names"
+
+partition-abstract-fault: $(BUILD)/esu_beam/handoff/esu_beam.lef $(HANDOFF)/$(DESIGN_NAME).lef
+	mkdir -p $(FAULTS)
+	awk '/^ *PIN bc_start/ {pin = 1} pin && /^ *RECT/ && !done {$$2 = $$2 + 0.096; done = 1} {print}' \
+	  $(HANDOFF)/$(DESIGN_NAME).lef > $(FAULTS)/pin_moved.lef
+	! diff -q <(grep -v '^#' $< | sed 's/\<esu_beam\>/$(DESIGN_NAME)/g') <(grep -v '^#' $(FAULTS)/pin_moved.lef)
 
 # An ECO keeps pins and outline, so its abstract must equal release 1.0's
 # but for the header lines; a copy with one pin moved must fail.

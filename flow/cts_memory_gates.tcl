@@ -166,6 +166,40 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_design -slew_margin 30 -cap_margin 30
 set_case_analysis 0 [get_ports scan_en]
 
+# The tree builder moves clock gates to their registers, which can stretch a
+# scan enable net far beyond what placement's estimate shows. A driver of a
+# net longer than SCAN_ENABLE_WIRE um is made at least x4, and the tree is
+# kept from later repair, which sees its nets as constant and would shrink it.
+proc net_length {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isOutputSignal] || ![regexp {^(BUF|INV)x(p?)([0-9]+)[a-z]*_(.*)$} [[$inst getMaster] getName] -> kind fraction size flavor]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {($fraction ne "" || $size < 4) && [net_length $output] > $::env(SCAN_ENABLE_WIRE)} {
+      $inst swapMaster [$db findMaster ${kind}x4_$flavor]
+      puts [format "cts: %s now %sx4, driving %.1f um of scan enable" [$inst getName] $kind [net_length $output]]
+    }
+    $inst setDoNotTouch 1
+    lappend nets $output
+  }
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -18,8 +18,13 @@ export PDN_TCL = flow/esu_beam2/pdn.tcl
 # clock tree: each memory's clock gate hangs higher in the register tree, so
 # that gate and buffer bring the memory's clock with the registers'
 CTS_SCRIPT = flow/cts_memory_gates.tcl
+# Leaf clusters are kept to 45 um: unbounded, the tree came out a level
+# deeper than release 1.0's, 34 ps later at SS, which the top's flat setup
+# margin into the partitions would have paid for.
+export CTS_CLUSTER_DIAMETER = 45
 export CTS_MEMORY_GATE_OFFSET = 1.5
 export CTS_MEMORY_GATE_TRIES = 8
+export SCAN_ENABLE_WIRE = 20
 
 # four-state reset simulation of the copy's RTL and of the partition's netlist
 export RESET_RTL = $(ECO_SOURCE)/rtl
