@@ -136,7 +136,35 @@ diff --git a/rtl/esu_beam.sv b/rtl/esu_beam.sv
    import esu_pkg::*;
  (
    input  logic        core_clk,
-@@ -143,6 +143,7 @@
+@@ -35,6 +35,7 @@
+   localparam int SUM_PAD = P_LAT - LANE_START - SINE_LATENCY - 9;
+ 
+   logic        reset_n;
++  logic        command_clk;
+   logic        start;
+   logic [15:0] residual;
+   logic        command_valid;
+@@ -103,6 +104,19 @@
+ 
+   always_ff @(posedge core_clk) begin
+     residual <= bc_residual;
++  end
++
++  // Every use of the command word is qualified by command_valid, so its
++  // registers load only with a valid word and hold in the other cycles.
++  clock_gate u_command_gate (
++    .clk       (core_clk),
++    .rst_n     (reset_n),
++    .enable    (bc_cmd_valid),
++    .scan_en   (scan_en),
++    .gated_clk (command_clk)
++  );
++
++  always_ff @(posedge command_clk) begin
+     command_select <= bc_cmd_sel;
+     command_type <= bc_cmd_type;
+     command_address <= bc_cmd_addr;
+@@ -143,6 +157,7 @@
    target_list u_target_list (
      .clk           (core_clk),
      .rst_n         (reset_n),

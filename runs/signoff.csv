@@ -30,6 +30,23 @@ esu_beam,setup_slack_ns,0.06775
 esu_beam,synth_cells,28052
 esu_beam,timed_endpoints,20524
 esu_beam,wire_length_um,149157
+esu_beam2,bench_active_targets,40
+esu_beam2,bench_beam_msps,900.1
+esu_beam2,bench_cycles,12700
+esu_beam2,bench_relock_samples,294
+esu_beam2,cell_area_um2,3823.91
+esu_beam2,core_area_um2,10154
+esu_beam2,die_area_um2,10620.4
+esu_beam2,excepted_endpoints,0
+esu_beam2,exceptions,1
+esu_beam2,hold_slack_ns,0.010743
+esu_beam2,logic_power_mw,7.44693
+esu_beam2,period_ns,1.111
+esu_beam2,power_mw,19.9702
+esu_beam2,setup_slack_ns,0.056685
+esu_beam2,synth_cells,28134
+esu_beam2,timed_endpoints,20536
+esu_beam2,wire_length_um,148772
 esu_eco,bench_active_targets,40
 esu_eco,bench_beam_msps,900.1
 esu_eco,bench_cycles,12700
