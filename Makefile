@@ -356,7 +356,7 @@ clock-latency: $(foreach view,ss ff,$(RESULTS_DIR)/clock_latency_$(view).log)
 
 $(RESULTS_DIR)/clock_latency_%.log: $(VIEWS)/$(DESIGN_NAME)_%.spef flow/clock_latency.tcl
 	CORNERS=$(view_corner_$*) LATENCY_SPEF=$< $(RUN_LAYOUT) flow/clock_latency.tcl > $@.new 2>&1
-	grep '^clock_latency:' $@.new
+	grep -E '^clock_(latency|gate_enable):' $@.new
 	mv $@.new $@
 
 # Vt census of every netlist and layout handed over: synthesized and placed,
@@ -493,9 +493,21 @@ signoff:
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep lockstep-fault
 	$(LEVEL_MAKE) LEVEL=esu_beam2 all scan-flush reset-sim clock-latency partition-abstract partition-abstract-fault
 	$(SIGNOFF_RUN) signoff/esu_beam2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_beam2
+	$(LEVEL_MAKE) LEVEL=esu_beam2 power-groups power-groups-fault
 	$(LEVEL_MAKE) LEVEL=esu3 all scan-flush reset-sim reset-sim-netlist
 	$(SIGNOFF_RUN) signoff/esu3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu3
-	$(LEVEL_MAKE) LEVEL=esu3 flat-timing check-floorplan eco-abstract
+	$(LEVEL_MAKE) LEVEL=esu3 flat-timing check-floorplan eco-abstract power-groups
+
+# power by instance group against the release before, from both sign-off
+# runs' power reports; four broken copies of a report must each fail
+.PHONY: power-groups power-groups-fault
+power-groups:
+	python3 scripts/power_groups.py --before $(BUILD)/signoff/$(POWER_BEFORE) --after $(BUILD)/signoff/$(or $(RESULTS_NAME),$(DESIGN_NAME))
+
+power-groups-fault:
+	rm -rf $(FAULTS)/power && mkdir -p $(FAULTS)
+	python3 tests/faults/power_groups_bad.py $(BUILD)/signoff/$(or $(RESULTS_NAME),$(DESIGN_NAME)) $(FAULTS)/power
+	for report in $(FAULTS)/power/*; do ! python3 scripts/power_groups.py $$report > $$report.log 2>&1 || exit 1; done
 
 # A revised partition keeps release 1.0's pins and outline, so its abstract
 # must equal release 1.0's but for the header lines and the cell's name; a

@@ -463,6 +463,162 @@ runs, the patch in none of 160, and no case deadlocked.
        task and the bench's random starts give.
      - ``make LEVEL=esu_eco2 reset-sim reset-sim-netlist``
 
+Review of the release 1.3 partition
+-----------------------------------
+
+The power revision (:doc:`specification`, clock gates of release 1.3) was
+reviewed twice. The plan was reviewed before the RTL was changed (P1 to P3).
+A reviewer who had not worked on the change was then given the requirements,
+the specification and the change, and worked on the first revised layout,
+before the command word's gate was added. That review's findings on the
+design are Q1 to Q11, and those on its evidence and documents E1 to E3. Sign-off
+checks named below are those of ``esu_beam2`` and ``esu3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The memory clock step takes each macro's gate off the clock tree and
+       hangs it on a tree net of its own choice, so a macro's clock can land
+       away from the registers' at a corner that the step does not match.
+     - medium
+     - The step's result is measured at SS and FF on extracted parasitics,
+       with the enable paths of the new gates.
+     - ``make clock-latency`` at SS and FF; sign-off ``slack`` of
+       ``esu_beam2`` (hold at FF); ``make LEVEL=esu3 flat-timing``
+   * - P2
+     - The revised partition is a new cell, so the top's eight partition
+       instances change master, which the top's frozen check, level check,
+       LVS and power would reject or miss.
+     - medium
+     - ``esu3``'s frozen check excepts the eight instances, and its
+       configuration reads ``esu_beam2``'s views, GDS and power.
+     - sign-off ``frozen``, ``levels``, ``lvs`` and ``power`` of ``esu3``
+   * - P3
+     - The saving rests on the SRAM placeholder view, which charges the
+       clock pin on every edge whatever ``ce_in`` is and has no access
+       energy, so most of it would not appear with a real macro.
+     - high
+     - The power figures are stated as estimates, with the SRAM clock-pin
+       power on its own line, and integrators are told to derive the saving
+       again from the real macro.
+     - ``runs/power-revision.rst``; :doc:`integration`, release 1.3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - A seed read in the first cycle after a swap. Sound. The project bench
+       hits the case only twice.
+     - none
+     - None needed.
+     - lockstep test (155 such reads)
+   * - Q2
+     - The copy into the new shadow after a swap. Sound, with a bank-to-bank
+       setup slack of +440 ps at SS.
+     - none
+     - None needed.
+     - run ``lists`` (3,840 copy writes); lockstep test
+   * - Q3
+     - The clearing pass after reset, which writes both banks at once.
+       Sound.
+     - none
+     - None needed.
+     - runs ``reset_core`` and ``reset_both``; the lockstep test's resets
+   * - Q4
+     - A list write in a cycle of the seed read. Sound. The project bench
+       never hits the case.
+     - none
+     - None needed.
+     - lockstep test (131 such writes)
+   * - Q5
+     - The history slots. Sound. The slot 0 write is enabled in every
+       schedule, and slots 6 and 7 stay closed with ``TARGETS`` = 5.
+     - none
+     - None needed.
+     - lockstep test (slot counts in :doc:`verification`)
+   * - Q6
+     - Read data held while the macro's clock is stopped. Sound. The
+       reviewer's run with the read data poisoned outside the cycle after an
+       access passed, since reads are used only in that cycle.
+     - none
+     - None needed.
+     - lockstep test, held data check
+   * - Q7
+     - Scan shift and capture. The chains pass (2 x 2,004). Each macro is
+       clocked on every shift edge with unknown controls, as in release 1.0,
+       and a bank is written about 1,100 times during a flush. The macros'
+       contents after test are undefined until the clearing pass after
+       reset, and the history's are not read before being written.
+     - low
+     - Stated in the specification (test and scan).
+     - scan flush of ``esu_beam2`` and ``esu3``
+   * - Q8
+     - Setup of the new gates' enable paths at SS. Sound.
+     - none
+     - None needed.
+     - ``make clock-latency`` (enable paths, final layout)
+   * - Q9
+     - Hold at the macro pins at FF. Sound, but an estimate on the
+       typical-only macro view with its 50 ps hold: +16.9 ps (bank B), +17.2
+       ps (history) and +35.5 ps (bank A) on the reviewer's layout.
+     - none
+     - None needed.
+     - sign-off ``slack`` of ``esu_beam2`` (hold at FF)
+   * - Q10
+     - Four-state reset with the gates' latches unknown. The gated clocks are
+       unknown for cycles 1 to 4 and known from edge 5. At edge 5 the gate is
+       open for reset while the macro's controls are still unknown, so the
+       macro sees one access with unknown controls. The simulation model
+       ignores an unknown enable. In silicon this is a random write, which
+       the clearing pass overwrites or which is not read. Older than this
+       change, the history is written every eight cycles at an unknown
+       address until the first chirp start, since the word index has no
+       reset. Both are harmless.
+     - low
+     - None needed.
+     - ``make LEVEL=esu_beam2 reset-sim``; ``make LEVEL=esu3 reset-sim
+       reset-sim-netlist``
+   * - Q11
+     - The memory clock step's latency against the registers' at both
+       corners. Within bounds, but the step matches only the SS arrival on
+       placement parasitics, and the gate's delay grows about 2.1 times from
+       FF to SS against about 1.65 times for buffers.
+     - low
+     - The measured offsets at both corners are reported and given in
+       :doc:`verification`.
+     - ``make clock-latency``
+   * - E1
+     - The criterion for the partitions' insertion delay at the top checked
+       one side only, and a shift at SS went unchecked.
+     - medium
+     - Flat timing of the top is run in both modes at both corners.
+     - ``make LEVEL=esu3 flat-timing`` (func and shift, SS and FF)
+   * - E2
+     - The runs that cover these findings were not part of ``make signoff``.
+     - medium
+     - They were added to ``make signoff``.
+     - ``make signoff``
+   * - E3
+     - The design description gave the gate's clock a lead of 40 to 70 ps
+       over the macro's clock pin. The layout shows 76 to 77 ps at SS and 39
+       to 41 ps at FF.
+     - low
+     - The documents give the measured arrivals.
+     - ``make clock-latency``
+
 Known weaknesses
 ----------------
 

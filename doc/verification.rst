@@ -205,6 +205,118 @@ reset falling more than 9 cycles after the scenario's, the scenario side
 leaves reset while the core's ``c_req`` is still unknown, and the gates keep
 that unknown; the proof covers those orders in two states.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 runs the same runs from the copy with the three patches
+(``build/eco3/src``, made by ``make eco3-source``) on the partition
+``esu_beam2``. Its sign-off passes all twelve bench runs, the mutant check
+(2 of 2 items) and gate simulation (24 items). The bench reaches some of the
+cases in which a stopped macro clock matters only rarely or not at all
+(:doc:`design_review`, Q1 and Q4), so a lockstep test compares the revised
+partition with release 1.0's.
+
+``make -f tests/memory_gate/memory_gate.mk lockstep`` simulates
+``tb/memory_gate/esu_beam2_lockstep_tb.sv``, which holds release 1.0's
+``esu_beam`` and the copy's ``esu_beam2`` on one clock with the same inputs.
+``scripts/rename_modules.py`` gives every module of the copy but
+``esu_beam2`` the suffix ``_gated``, so that both elaborate together. The
+stimulus is steered by release 1.0's pins and state alone. It contains chirp
+starts with their chirp words, a random residual, and a host that keeps the
+executor's rule for list writes and commits, with commits placed just before
+a seed read and list writes in the cycles of a seed read. The command bus
+carries random values in cycles with ``bc_cmd_valid`` low. ``scan_en`` is
+raised for 1 to 48 cycles about once in 1,500 cycles, and six resets of 2 to
+6 cycles are applied during the run, the second in a copy and the third in a
+seed read.
+
+From the release of the first reset the test checks in every cycle that:
+
+* ``status``, ``out_i`` and ``out_q`` of both partitions are equal and known;
+* each macro's clock rises once in a cycle whose ``ce_in``, reset or
+  ``scan_en`` was high before the edge, and not at all otherwise (gate
+  errors);
+* in a cycle without a clock edge, each macro's read data equals that of
+  release 1.0's macro (held data errors).
+
+It also counts the cases below and fails if any of them was not hit or
+fewer than two resets were applied. With seed 1 the run covers about
+1,000,000 cycles in 17 s and ends with no mismatch, gate error or held data
+error.
+
+================================================= ===========================
+case                                              count, seed 1
+================================================= ===========================
+chirps                                            827
+swaps                                             470
+seed reads in the first cycle after a swap        155
+commits during a seed read                        64
+copy reads                                        120,053
+clearing passes                                   6 (1,815 cycles with both
+                                                  banks enabled)
+list writes in a seed-read cycle                  131
+list writes in a cycle in which a lane takes its  57
+entry
+history slot 0 writes                             124,526
+history slot 1 to 5 reads                         about 74,000 each
+held-data cycles, bank A, bank B, history         860,596, 860,455, 497,354
+``scan_en`` opening a gate while idle             14,813
+mid-run resets                                    6
+================================================= ===========================
+
+The macros are clocked in 13.94% (bank A), 13.95% (bank B) and 50.26%
+(history) of the cycles. ``make -f tests/memory_gate/memory_gate.mk
+lockstep-fault`` applies ``tests/faults/memory_gate_late_enable.patch``,
+which opens the bank gates one cycle late, to a scratch copy and requires
+the test to fail with output mismatches. It fails with 937,608 output
+mismatches and 6,634 gate errors. A gate on ``held_word`` was also tried and
+failed the test with 18,576 mismatches: in the RTL, which has no scan
+chains, ``scan_en`` high makes it load in cycles in which release 1.0's
+enable register holds. The gate was dropped, and the test was kept strict.
+
+``make clock-latency`` reports the clock arrival at the registers and at the
+macros' clock pins, and the slack of the new gates' enable paths, in one
+session for each corner on the extracted parasitics, with the late derate.
+Arrivals are in ps, registers as median (range).
+
+=============== ========================= ========================= =========================
+corner          registers                 macros: history, bank A,  gates' clock pins
+                                          bank B
+=============== ========================= ========================= =========================
+SS, release 1.0 230.4 (224.8 to 243.1)    246.9, 228.7, 244.7
+SS, release 1.3 236.1 (229.0 to 254.3)    234.2, 240.2, 234.9       158.7, 162.6, 156.7
+FF, release 1.0 132.4 (126.9 to 138.7)    141.9, 130.5, 138.4
+FF, release 1.3 135.8 (126.7 to 143.5)    131.7, 136.2, 130.2       92.6, 95.8, 90.0
+=============== ========================= ========================= =========================
+
+The enable paths have a setup slack at SS of 574.7 ps (history), 173.1 ps
+(bank A), 266.7 ps (bank B) and 104.8 ps (command gate, whose enable is the
+pin ``bc_cmd_valid`` under the 65% port budget), and a hold slack at FF of
+122.3, 192.6, 181.9 and 56.6 ps.
+
+The four-state reset simulation runs the copy's RTL and the final netlist of
+``esu_beam2`` (``make LEVEL=esu_beam2 reset-sim``), and the final netlist of
+``esu3`` around that of ``esu_beam2`` in release 1.2's three orders: both
+resets together, the scenario reset 12 cycles after the core's, and the core
+reset 8 cycles after the scenario's (``make LEVEL=esu3 reset-sim-netlist``).
+All pass. The gated clocks are unknown for the first four cycles and known
+from edge 5 (:doc:`design_review`, Q10).
+
+The scan flush passes on every chain with release 1.0's lengths: 2 x 2,004
+flops in ``esu_beam2``, and 12,024, 11,877, 11,729 and 996 flops in ``esu3``.
+
+``make power-groups`` (``scripts/power_groups.py``) splits the power reports
+of two sign-off runs into groups of instances (each macro, clock tree, clock
+gates, registers, repair buffers, port buffers and logic by unit) and
+compares them, ``esu_beam2`` against ``esu_beam`` and ``esu3`` against
+``esu_eco2``. It takes each macro's clock pin power out of its internal
+power and estimates the share charged in cycles without ``ce_in`` from the
+switching activity. It fails unless the report's instances match the
+netlist's and the groups add up, within 0.01 mW, to the report's internal,
+switching, leakage and total power. ``make power-groups-fault`` writes four
+broken copies of a report (a truncated row, an unmatched instance, a dropped
+row and a row scaled tenfold), and each must fail.
+
 Mutants
 -------
 

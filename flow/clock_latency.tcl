@@ -40,3 +40,11 @@ foreach pin $memories {
 foreach gate [get_cells -quiet *u_clock_gate.u_icg] {
   latency_line [get_full_name $gate]/CLK [get_pins [get_full_name $gate]/CLK]
 }
+
+# enable paths of the memories' and the command word's clock gates
+foreach gate [get_cells -quiet {*u_clock_gate.u_icg u_command_gate.u_icg}] {
+  foreach {kind property} {setup slack_max hold slack_min} {
+    puts [format "clock_gate_enable: %s %s %s slack %.1f ps" $::corner [get_full_name $gate]/ENA $kind \
+      [get_property [get_pins [get_full_name $gate]/ENA] $property]]
+  }
+}

@@ -280,7 +280,9 @@ def analyse(folder):
             if clock > power["internal"] + 1e-6:
                 fail(f"{name}: clock pin {clock:.4f} mW is more than its internal power {power['internal']:.4f} mW")
             if f"{name}.{ENABLE_PIN}" in activity:
-                enable[name] = (clock, 1 - activity[f"{name}.{ENABLE_PIN}"][1])
+                clocked = activity[pin][0] * figures["period_ns"] * 1e-9 / 2
+                idle = max(0.0, clocked - activity[f"{name}.{ENABLE_PIN}"][1]) / clocked if clocked else 0.0
+                enable[name] = (clock, idle)
         row["clock pin"] = clock
         row["internal"] -= clock
         row["stated"], row["source"] = stated_power(folder, config, cell)
@@ -346,8 +348,10 @@ def single(result, rst):
         clock = sum(value for value, share in result["enable"].values())
         idle = sum(value * share for value, share in result["enable"].values())
         print("Macro clock pin power charged in cycles without ce_in cannot be read from instances.tsv,")
-        print("which gives one figure per instance. It is taken as 1 - duty of ce_in from activity.tcl, which")
-        print("is the share of cycles only while ce_in changes at clock edges (activity without cell delays).")
+        print("which gives one figure per instance. It is taken as the share of the macro's clocked cycles")
+        print("in which ce_in is low: clocked cycles (clock pin density times half the period) less the duty")
+        print("of ce_in, over clocked cycles. That holds while ce_in changes at clock edges (activity")
+        print("without cell delays).")
         for name, (value, share) in sorted(result["enable"].items()):
             print(f"  {name}: {100 * share:.1f} % of {value:.4f} mW")
         print(f"  all macros: {100 * idle / clock:.1f} % of {clock:.4f} mW, {idle:.4f} mW")

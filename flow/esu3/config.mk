@@ -39,3 +39,6 @@ $(BUILD)/esu3/sums/synth.sum: $(PARTITION_VIEW_FILES)
 # floorplan check: release 1.0's settings on the swapped layout, whose
 # partitions are the revised cell
 FLOORPLAN_DEF = $(BUILD)/esu3/5_2_route.def
+
+# power by group against release 1.2's top
+POWER_BEFORE = esu_eco2

@@ -33,3 +33,6 @@ RESET_SIM_NETLIST = $(RESULTS_DIR)/6_final.v
 
 # floorplan check: release 1.0's outline, macro column and pin settings
 FLOORPLAN_CONFIG = flow/esu_beam/config.mk
+
+# power by group against release 1.0's partition
+POWER_BEFORE = esu_beam
