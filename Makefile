@@ -348,6 +348,7 @@ $(RESULTS_DIR)/6_final_small.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
 run-pictures:
 	cp $(BUILD)/esu/6_final_small.png runs/esu_final.png
 	convert $(BUILD)/esu_beam/6_final_small.png -resize 50% -colors 64 runs/esu_beam_final.png
+	convert $(BUILD)/esu_beam2/6_final_small.png -resize 50% -colors 64 runs/esu_beam2_final.png
 
 # clock latency at the registers and the memories' clock pins, one corner a
 # session on the parasitics extracted for the hand-off views

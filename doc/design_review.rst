@@ -471,7 +471,7 @@ reviewed twice. The plan was reviewed before the RTL was changed (P1 to P3).
 A reviewer who had not worked on the change was then given the requirements,
 the specification and the change, and worked on the first revised layout,
 before the command word's gate was added. That review's findings on the
-design are Q1 to Q11, and those on its evidence and documents E1 to E3. Sign-off
+design are Q1 to Q11, and those on its evidence and documents Q12 to Q14. Sign-off
 checks named below are those of ``esu_beam2`` and ``esu3``.
 
 .. list-table::
@@ -484,31 +484,39 @@ checks named below are those of ``esu_beam2`` and ``esu3``.
      - fix
      - covered by
    * - P1
-     - The memory clock step takes each macro's gate off the clock tree and
-       hangs it on a tree net of its own choice, so a macro's clock can land
-       away from the registers' at a corner that the step does not match.
-     - medium
-     - The step's result is measured at SS and FF on extracted parasitics,
-       with the enable paths of the new gates.
-     - ``make clock-latency`` at SS and FF; sign-off ``slack`` of
-       ``esu_beam2`` (hold at FF); ``make LEVEL=esu3 flat-timing``
+     - With a gate in each SRAM wrapper, release 1.0's clock tree step finds
+       no load behind the macro's clock net and stops for all three macros.
+       Hanging gate and buffer beside a leaf instead makes the macros 33 to
+       38 ps late at SS, past the 20 ps skew bound, and brings back hold
+       buffers beside the macro column.
+     - high
+     - A memory clock step of ``esu_beam2``'s own hangs each gate higher in
+       the register tree, so that gate and buffer arrive with the
+       registers. Release 1.0's step is unchanged.
+     - ``make LEVEL=esu_beam2 clock-latency`` at SS and FF; sign-off
+       ``slack`` of ``esu_beam2`` (hold at FF); ``make LEVEL=esu3
+       flat-timing``
    * - P2
-     - The revised partition is a new cell, so the top's eight partition
-       instances change master, which the top's frozen check, level check,
-       LVS and power would reject or miss.
+     - Keeping the top's database would make the revised block keep the
+       name ``esu_beam``, so two different GDS and Liberty views would share
+       one cell name, and a top on the shared configuration would merge
+       release 1.0's GDS and count its power.
      - medium
-     - ``esu3``'s frozen check excepts the eight instances, and its
-       configuration reads ``esu_beam2``'s views, GDS and power.
+     - The revised block is the cell ``esu_beam2``. ``esu3`` swaps the
+       eight masters in release 1.2's routed top and reads ``esu_beam2``'s
+       views, GDS and sign-off run.
      - sign-off ``frozen``, ``levels``, ``lvs`` and ``power`` of ``esu3``
    * - P3
-     - The saving rests on the SRAM placeholder view, which charges the
-       clock pin on every edge whatever ``ce_in`` is and has no access
-       energy, so most of it would not appear with a real macro.
-     - high
-     - The power figures are stated as estimates, with the SRAM clock-pin
-       power on its own line, and integrators are told to derive the saving
-       again from the real macro.
-     - ``runs/power-revision.rst``; :doc:`integration`, release 1.3
+     - The SRAM view charges the clock pin on every edge whatever ``ce_in``
+       is and has no access energy, so nearly all of the saving is a charge
+       that only the placeholder view makes. Stated as recovered power, it
+       would lead an integrator to budget the chip about 34 mW low.
+     - medium
+     - The power figures are stated as estimates on that view, the SRAM
+       clock-pin power is reported on its own line, and a goal holds the
+       power outside the macros to release 1.0's.
+     - ``runs/power-revision.rst``; :doc:`integration`, release 1.3;
+       ``esu_beam2`` goal ``logic_power_mw``
 
 .. list-table::
    :header-rows: 1
@@ -600,18 +608,18 @@ checks named below are those of ``esu_beam2`` and ``esu3``.
      - The measured offsets at both corners are reported and given in
        :doc:`verification`.
      - ``make clock-latency``
-   * - E1
+   * - Q12
      - The criterion for the partitions' insertion delay at the top checked
        one side only, and a shift at SS went unchecked.
-     - medium
+     - low
      - Flat timing of the top is run in both modes at both corners.
      - ``make LEVEL=esu3 flat-timing`` (func and shift, SS and FF)
-   * - E2
+   * - Q13
      - The runs that cover these findings were not part of ``make signoff``.
      - medium
      - They were added to ``make signoff``.
      - ``make signoff``
-   * - E3
+   * - Q14
      - The design description gave the gate's clock a lead of 40 to 70 ps
        over the macro's clock pin. The layout shows 76 to 77 ps at SS and 39
        to 41 ps at FF.

@@ -26,8 +26,8 @@ Release 1.3 revises the beam partition for power as a new cell,
 ``esu_beam2``, and places it in the eight slots of release 1.2's routed top,
 which becomes ``esu3``. The SRAM macros and the command word's registers are
 clocked only when they are used (:doc:`specification`, clock gates of
-release 1.3). Function and port timing are those of release 1.2. For a chip
-team:
+release 1.3). Function, pins and outline are those of release 1.2. For a
+chip team:
 
 * The top's abstract ``handoff/esu3/esu.lef`` equals release 1.0's and
   1.2's but for its header lines (``make LEVEL=esu3 eco-abstract``). Pins,
@@ -38,10 +38,10 @@ team:
   placed from release 1.0's committed abstract, so ``esu_beam2.lef`` equals
   ``esu_beam.lef`` but for its header and the cell name (``make
   LEVEL=esu_beam2 partition-abstract``).
-* The clock's insertion delay to the partitions' registers rises by 3.3 ps
-  at FF (237.2 ps against release 1.2's 233.9 ps) and by 8.2 ps at SS
-  (389.5 ps against 381.3 ps), below the bound of +30.7 ps. Flat setup in
-  func mode at SS falls from +55.0 to +46.1 ps, and flat hold is +30.7 ps at
+* The clock's insertion delay to the partitions' registers rises by 3.5 ps
+  at FF (237.4 ps against release 1.2's 233.9 ps) and by 8.3 ps at SS
+  (389.6 ps against 381.3 ps), below the bound of +30.7 ps. Flat setup in
+  func mode at SS falls from +55.0 to +38.2 ps, and flat hold is +32.5 ps at
   SS and +10.25 ps at FF (``make LEVEL=esu3 flat-timing``).
 * The scan chains have the lengths and polarities of release 1.0. The
   macros are clocked in shift as before, and their contents are undefined
@@ -54,9 +54,10 @@ and the power figures below from the power record
 Power of release 1.3
 ~~~~~~~~~~~~~~~~~~~~
 
-The partition draws 19.97 mW in the sign-off workload, against release
-1.0's 25.73 mW, and 7.447 mW outside its macros, against 7.571 mW. The top
-draws ESU3_POWER_MW mW. All are estimates on the SRAM placeholder views.
+The partition draws 19.98 mW in the sign-off workload, against release
+1.0's 25.73 mW, and 7.459 mW outside its macros, against 7.571 mW. The top
+draws ESU3_POWER_MW mW, against release 1.2's 214.3 mW and a goal of
+177 mW. All are estimates on the SRAM placeholder views.
 
 ==================================== ============= =============
 group (mW)                           release 1.0   release 1.3
@@ -65,18 +66,17 @@ macro bank A                         6.5511        4.2292
 macro bank B                         6.5507        4.2358
 macro history                        5.0588        4.0583
 SRAM clock pins, in the macro rows   7.2637        1.6268
-clock tree                           1.4345        1.3732
-registers, top level of the          0.1580        0.1139
-partition
+clock tree                           1.4345        1.3722
+registers, partition top level       0.1580        0.1146
 clock gates                          0.0339        0.0387
-hold buffers                         0.0325        0.0467
-partition total                      25.7317       19.9702
+hold buffers                         0.0325        0.0439
+partition total                      25.7317       19.9817
 ==================================== ============= =============
 
 The placeholder view charges 1.345 pJ on each clock edge whatever ``ce_in``
-is, and has no access energy. With the clock on both edges of every cycle
-at 900 MHz, each macro's clock pin drew 2.4212 mW in release 1.0, an
-estimated 77.6% of it (5.63 mW of the three macros) in cycles without
+is, and has no access energy. Charged on both edges of every cycle at
+900 MHz, each macro's clock pin drew 2.4212 mW in release 1.0 (7.2637 mW for
+the three), of which an estimated 77.6% (5.63 mW) fell in cycles without
 ``ce_in``. In release 1.3 the clock pins draw 1.4211 mW (history), 0.0993
 mW (bank A) and 0.1064 mW (bank B). The macros' leakage (3 x 0.1289 mW) and
 the stated powers used for the drop analysis (10.5 mW per partition) are

@@ -255,8 +255,7 @@ copy reads                                        120,053
 clearing passes                                   6 (1,815 cycles with both
                                                   banks enabled)
 list writes in a seed-read cycle                  131
-list writes in a cycle in which a lane takes its  57
-entry
+list writes as a lane takes its entry             57
 history slot 0 writes                             124,526
 history slot 1 to 5 reads                         about 74,000 each
 held-data cycles, bank A, bank B, history         860,596, 860,455, 497,354
@@ -284,15 +283,15 @@ corner          registers                 macros: history, bank A,  gates' clock
                                           bank B
 =============== ========================= ========================= =========================
 SS, release 1.0 230.4 (224.8 to 243.1)    246.9, 228.7, 244.7
-SS, release 1.3 236.1 (229.0 to 254.3)    234.2, 240.2, 234.9       158.7, 162.6, 156.7
+SS, release 1.3 236.3 (229.6 to 254.7)    233.6, 240.9, 236.0       158.2, 163.2, 157.6
 FF, release 1.0 132.4 (126.9 to 138.7)    141.9, 130.5, 138.4
-FF, release 1.3 135.8 (126.7 to 143.5)    131.7, 136.2, 130.2       92.6, 95.8, 90.0
+FF, release 1.3 135.9 (127.0 to 143.8)    131.3, 136.6, 130.9       92.3, 96.1, 90.5
 =============== ========================= ========================= =========================
 
-The enable paths have a setup slack at SS of 574.7 ps (history), 173.1 ps
-(bank A), 266.7 ps (bank B) and 104.8 ps (command gate, whose enable is the
+The enable paths have a setup slack at SS of 552.4 ps (history), 163.1 ps
+(bank A), 259.5 ps (bank B) and 77.5 ps (command gate, whose enable is the
 pin ``bc_cmd_valid`` under the 65% port budget), and a hold slack at FF of
-122.3, 192.6, 181.9 and 56.6 ps.
+123.8, 185.2, 182.2 and 71.1 ps.
 
 The four-state reset simulation runs the copy's RTL and the final netlist of
 ``esu_beam2`` (``make LEVEL=esu_beam2 reset-sim``), and the final netlist of

@@ -10,12 +10,29 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+# Placement pulls an input's port buffer toward its loads, which leaves a
+# long wire on the port. The top sees that wire as pin capacitance and must
+# drive it, so each input's only buffer is put back beside its pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || [$port getNet] eq "NULL"} continue
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
+  lassign [$port getFirstPinLocation] found pin_x pin_y
+  set x [expr {max([$core xMin], min($pin_x, [$core xMax] - [[$buffer getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min($pin_y, [$core yMax] - [[$buffer getMaster] getHeight]))}]
+  $buffer setLocation $x $y
+}
+detailed_placement
+
 # Each memory's clock gate is taken off the clock before the tree is built.
 # Left on, the tree builder would clock the gate at the root, ahead of every
 # register, and the memory behind it far too early.
-set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set memory_gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

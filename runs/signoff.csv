@@ -15,6 +15,23 @@ esu,setup_slack_ns,0.08088
 esu,synth_cells,17955
 esu,timed_endpoints,24395
 esu,wire_length_um,195574
+esu3,bench_active_targets,40
+esu3,bench_beam_msps,900.1
+esu3,bench_cycles,12700
+esu3,bench_relock_samples,294
+esu3,cell_area_um2,3099.02
+esu3,core_area_um2,110115
+esu3,die_area_um2,111555
+esu3,excepted_endpoints,740
+esu3,exceptions,19
+esu3,hold_slack_ns,0.009408
+esu3,max_delays_ns,11.111
+esu3,period_ns,1.111
+esu3,power_mw,168.24
+esu3,setup_slack_ns,0.077865
+esu3,synth_cells,17915
+esu3,timed_endpoints,24395
+esu3,wire_length_um,197529
 esu_beam,bench_active_targets,40
 esu_beam,bench_beam_msps,900.1
 esu_beam,bench_cycles,12700
@@ -34,19 +51,19 @@ esu_beam2,bench_active_targets,40
 esu_beam2,bench_beam_msps,900.1
 esu_beam2,bench_cycles,12700
 esu_beam2,bench_relock_samples,294
-esu_beam2,cell_area_um2,3823.91
+esu_beam2,cell_area_um2,3820.46
 esu_beam2,core_area_um2,10154
 esu_beam2,die_area_um2,10620.4
 esu_beam2,excepted_endpoints,0
 esu_beam2,exceptions,1
-esu_beam2,hold_slack_ns,0.010743
-esu_beam2,logic_power_mw,7.44693
+esu_beam2,hold_slack_ns,0.011469
+esu_beam2,logic_power_mw,7.45846
 esu_beam2,period_ns,1.111
-esu_beam2,power_mw,19.9702
-esu_beam2,setup_slack_ns,0.056685
+esu_beam2,power_mw,19.9817
+esu_beam2,setup_slack_ns,0.045858
 esu_beam2,synth_cells,28134
 esu_beam2,timed_endpoints,20536
-esu_beam2,wire_length_um,148772
+esu_beam2,wire_length_um,148948
 esu_eco,bench_active_targets,40
 esu_eco,bench_beam_msps,900.1
 esu_eco,bench_cycles,12700

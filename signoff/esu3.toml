@@ -13,6 +13,7 @@ gds = "build/esu3/6_final.gds"
 [frozen]
 start = "build/esu_eco2/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers", "netlist", "logic"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["g_beam[0].u_beam", "g_beam[1].u_beam", "g_beam[2].u_beam", "g_beam[3].u_beam", "g_beam[4].u_beam", "g_beam[5].u_beam", "g_beam[6].u_beam", "g_beam[7].u_beam"]
 reason = "the eight partition instances change master from esu_beam to esu_beam2 in place"
 
@@ -37,6 +38,13 @@ sdc = ["constraints/esu.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/esu.sdc"]
+
+# Release 1.2's partition, which the frozen start places, is read with its
+# own abstract and timing views; esu3 does not place it.
+[[macro]]
+name = "esu_beam"
+lef = "build/esu_beam/views/esu_beam.lef"
+lib = { slow = "build/esu_beam/views/esu_beam_ss.lib", typical = "build/esu_beam/views/esu_beam_tt.lib", fast = "build/esu_beam/views/esu_beam_ff.lib" }
 
 # the revised partition, with its own run's power
 [[macro]]
