@@ -56,7 +56,7 @@ Power of release 1.3
 
 The partition draws 19.98 mW in the sign-off workload, against release
 1.0's 25.73 mW, and 7.459 mW outside its macros, against 7.571 mW. The top
-draws ESU3_POWER_MW mW, against release 1.2's 214.3 mW and a goal of
+draws 168.3 mW, against release 1.2's 214.3 mW and a goal of
 177 mW. All are estimates on the SRAM placeholder views.
 
 ==================================== ============= =============

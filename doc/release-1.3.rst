@@ -145,11 +145,16 @@ flat setup, func, SS                +55.0 ps         +38.2 ps          >= 0
 flat hold, func, FF                 +10.25 ps        +10.25 ps         >= 0
 partition insertion delay, FF       233.9 ps         237.4 ps          rise <= 30.7 ps
 partition insertion delay, SS       381.3 ps         389.6 ps          n/a
-top power                           214.3 mW         ESU3_POWER_MW mW  at most 177 mW
+top power                           214.3 mW         168.3 mW          at most 177 mW
 =================================== ================ ================= ==================
 
 Sign-off of ``esu_beam2`` gives SIGNOFF PASS with 29 checks passed and
-frozen, antenna, levels and faults not applicable.
+frozen, antenna, levels and faults not applicable. Sign-off of ``esu3``
+gives SIGNOFF PASS with 31 checks passed and antenna and faults not
+applicable; its ``frozen`` check passes all 27 items against release 1.2's
+final top, every routing and via layer included, with the eight partition
+instances as the only exception, and its top setup and hold slacks are
+release 1.2's (+77.9 and +9.4 ps).
 
 Open items
 ----------

@@ -42,6 +42,11 @@ release 1.2, partition (PASS)       esu_beam  sign-off   +0.068 0      +0.011  0
 release 1.2, top 1.0 (PASS)         esu       sign-off   +0.081 0      +0.009  0         0     3,096        ``release-1.2.rst``
 release 1.2, ECO 1.1 (PASS)         esu_eco   sign-off   +0.081 0      +0.009  0         0     3,097        ``release-1.2.rst``
 release 1.2, ECO 1.2 (PASS)         esu_eco2  sign-off   +0.078 0      +0.009  0         0     3,098        ``release-1.2.rst``
+power revision, memory gates        esu_beam2 sign-off   +0.045 0      +0.007  0         0     3,868        ``power-revision.rst``
+power revision, command gate        esu_beam2 sign-off   +0.057 0      +0.011  0         0     3,824        ``power-revision.rst``
+power revision, inputs at pins      esu_beam2 sign-off   +0.046 0      +0.011  0         0     3,821        ``power-revision.rst``
+partitions swapped, inputs long     esu3      ECO        +0.063 n/a    +0.010  n/a       n/a   n/a          ``power-revision.rst``
+partitions swapped (PASS)           esu3      sign-off   +0.078 0      +0.009  0         0     3,098        ``power-revision.rst``
 =================================== ========= ========== ====== ====== ======= ========= ===== ============ ==============================
 
 Overflow at the top's global route is the count of over-full edges against

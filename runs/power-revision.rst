@@ -15,8 +15,8 @@ own access, and a gate in front of the command word's 43 pin registers,
 opened by ``bc_cmd_valid``. The partition ``esu_beam2`` is laid out anew
 at release 1.0's outline, macro column and pins, and ``esu3`` is release
 1.2's routed top with the eight partitions swapped to it. The runs below
-were made in the working build at 8 threads, from the sources of commit
-``722e341`` plus documents.
+were made in the working build at 8 threads, from the sources and flow of commit
+``b4bf3b3``.
 
 Every power figure here is an estimate on the placeholder SRAM views. A real
 macro that gates its own clock when disabled would save far less, and its
@@ -69,8 +69,9 @@ release 1.0's enable register holds, and the lockstep test failed on that
 
 Top, release 1.2 against release 1.3 (``make LEVEL=esu3 power-groups``):
 each of the eight partitions counts with its own run's power, 25.73 mW in
-release 1.2 and 19.98 mW in release 1.3. The top's own cells are unchanged
-at TOP_OWN_MW mW. The top comes to ESU3_POWER_MW mW against 214.33 mW (goal
+release 1.2 and 19.98 mW in release 1.3. The top's own cells draw
+at 8.46 mW (8.48 mW in release 1.2, the partitions' inputs and clock pins
+now being lighter loads). The top comes to 168.31 mW against 214.33 mW (goal
 at most 177 mW).
 
 Slack
@@ -81,7 +82,7 @@ figure                                    before        release 1.3
 ========================================= ============= =============
 partition setup, func, SS (sign-off)      +67.8 ps      +45.9 ps
 partition hold, worst corner (sign-off)   +11.4 ps      +11.5 ps
-top setup / hold (sign-off)               +77.9 / +9.4  ESU3_SLACK
+top setup / hold (sign-off)               +77.9 / +9.4  +77.9 / +9.4
 flat setup, func, SS                      +55.0 ps      +38.2 ps
 flat hold, func, FF                       +10.3 ps      +10.3 ps
 partition insertion delay, flat, FF       233.9 ps      237.4 ps

@@ -19,7 +19,7 @@ esu3,bench_active_targets,40
 esu3,bench_beam_msps,900.1
 esu3,bench_cycles,12700
 esu3,bench_relock_samples,294
-esu3,cell_area_um2,3099.02
+esu3,cell_area_um2,3098.42
 esu3,core_area_um2,110115
 esu3,die_area_um2,111555
 esu3,excepted_endpoints,740
@@ -27,11 +27,11 @@ esu3,exceptions,19
 esu3,hold_slack_ns,0.009408
 esu3,max_delays_ns,11.111
 esu3,period_ns,1.111
-esu3,power_mw,168.24
-esu3,setup_slack_ns,0.077865
-esu3,synth_cells,17915
+esu3,power_mw,168.313
+esu3,setup_slack_ns,0.077864
+esu3,synth_cells,17795
 esu3,timed_endpoints,24395
-esu3,wire_length_um,197529
+esu3,wire_length_um,197522
 esu_beam,bench_active_targets,40
 esu_beam,bench_beam_msps,900.1
 esu_beam,bench_cycles,12700
