@@ -8,28 +8,28 @@ registers and the link packets. Timing and arithmetic are in
 Top ports
 ---------
 
-=============================== ===== ======= =================================
-port                            dir   edge    timing
-=============================== ===== ======= =================================
-``core_clk``                    in    west    1.111 ns
-``scen_clk``                    in    west    3.2 ns, asynchronous
-``core_rst_n``                  in    west    asynchronous, low, >= 4 core_clk
-``scen_rst_n``                  in    west    asynchronous, low, >= 3 scen_clk
-``ref_valid``                   in    west    input delay 0.722 ns
+================================ ===== ======= =================================
+port                             dir   edge    timing
+================================ ===== ======= =================================
+``core_clk``                     in    west    1.111 ns
+``scen_clk``                     in    west    3.2 ns, asynchronous
+``core_rst_n``                   in    west    asynchronous, low, >= 4 core_clk
+``scen_rst_n``                   in    west    asynchronous, low, >= 3 scen_clk
+``ref_valid``                    in    west    input delay 0.722 ns
 ``ref_i[11:0]``, ``ref_q[11:0]`` in    west    input delay 0.722 ns
-``scen_rx_valid``               in    west    input delay 1.44 ns
-``scen_rx_data[31:0]``          in    west    input delay 1.44 ns
-``scen_rx_last``                in    west    input delay 1.44 ns
-``scen_rx_ready``               out   west    output delay 1.44 ns
-``scen_tx_valid``               out   west    output delay 1.44 ns
-``scen_tx_data[31:0]``          out   west    output delay 1.44 ns
-``scen_tx_last``                out   west    output delay 1.44 ns
-``scen_tx_ready``               in    west    input delay 1.44 ns
-``beam_out[223:0]``             out   east    output delay 0.5 ns
-``scan_en``                     in    west    shift mode
-``scan_in[3:0]``                in    west    shift mode
-``scan_out[3:0]``               out   west    shift mode
-=============================== ===== ======= =================================
+``scen_rx_valid``                in    west    input delay 1.44 ns
+``scen_rx_data[31:0]``           in    west    input delay 1.44 ns
+``scen_rx_last``                 in    west    input delay 1.44 ns
+``scen_rx_ready``                out   west    output delay 1.44 ns
+``scen_tx_valid``                out   west    output delay 1.44 ns
+``scen_tx_data[31:0]``           out   west    output delay 1.44 ns
+``scen_tx_last``                 out   west    output delay 1.44 ns
+``scen_tx_ready``                in    west    input delay 1.44 ns
+``beam_out[223:0]``              out   east    output delay 0.5 ns
+``scan_en``                      in    west    shift mode
+``scan_in[3:0]``                 in    west    shift mode
+``scan_out[3:0]``                out   west    shift mode
+================================ ===== ======= =================================
 
 ``beam_out[28*b+13:28*b]`` is beam b's I and ``beam_out[28*b+27:28*b+14]`` its
 Q. Beam 0 is at the north end of the east edge.
@@ -113,9 +113,10 @@ address  name         fields                             reset
 0x06     SCRATCH      [31:0], no function                0
 0x08-0F  BEAM_BIN     bin [4:0], step [12:8] of beam      0
                       (address - 8)
-0x10     CLEAR        write only, reads 0: [0] STEP_LIMIT, —
-                      [1] ERROR_COUNT, [2] IGNORED_COUNT,
-                      [3] partitions' sticky status
+0x10     CLEAR        write only, reads 0:                —
+                      [0] STEP_LIMIT, [1] ERROR_COUNT,
+                      [2] IGNORED_COUNT, [3] partitions'
+                      sticky status
 ======== ============ ================================== =====================
 
 Clamping applies to the field's bits: writing 0x40 to GAP_MIN gives 8, and
