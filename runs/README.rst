@@ -47,6 +47,8 @@ power revision, command gate        esu_beam2 sign-off   +0.057 0      +0.011  0
 power revision, inputs at pins      esu_beam2 sign-off   +0.046 0      +0.011  0         0     3,821        ``power-revision.rst``
 partitions swapped, inputs long     esu3      ECO        +0.063 n/a    +0.010  n/a       n/a   n/a          ``power-revision.rst``
 partitions swapped (PASS)           esu3      sign-off   +0.078 0      +0.009  0         0     3,098        ``power-revision.rst``
+release 1.3, partition 1.3 (PASS)   esu_beam2 sign-off   +0.046 0      +0.011  0         0     3,821        ``release-1.3.rst``
+release 1.3, top 1.3 (PASS)         esu3      sign-off   +0.078 0      +0.009  0         0     3,098        ``release-1.3.rst``
 =================================== ========= ========== ====== ====== ======= ========= ===== ============ ==============================
 
 Overflow at the top's global route is the count of over-full edges against
