@@ -5,8 +5,8 @@ Release 1.3 of Upwelling-ESU revises the beam partition for power as the
 cell ``esu_beam2``, laid out anew at release 1.0's outline, macro column and
 pins, and places it in release 1.2's routed top, which becomes ``esu3``.
 Its sign-off configurations are ``esu_beam2`` and ``esu3``, with the locked
-limits of ``esu_beam`` and ``esu``. Release 1.3 is commit ``f7cfef9``, and its release run is recorded in
-``runs/release-1.3.rst``.
+limits of ``esu_beam`` and ``esu``. Release 1.3 is commit ``f7cfef9``, and
+its release run is recorded in ``runs/release-1.3.rst``.
 
 What changed
 ------------
