@@ -156,6 +156,23 @@ final top, every routing and via layer included, with the eight partition
 instances as the only exception, and its top setup and hold slacks are
 release 1.2's (+77.9 and +9.4 ps).
 
+Release run
+-----------
+
+``make signoff RELEASE=1``, run beside the locked limits from a clean
+checkout of ``f7cfef9``, rebuilt releases 1.0 to 1.2 byte for byte, built
+``esu_beam2`` and ``esu3``, and gave SIGNOFF PASS at the release bars for
+``esu_beam``, ``esu``, ``esu_eco``, ``esu_eco2``, ``esu_beam2`` and ``esu3``,
+with every check of the project's own passing, in 75 minutes
+(``runs/release-1.3.rst``). Release 1.3 adds three checks of its own: the
+lockstep test against release 1.0's partition, the clock latency at the SRAM
+pins and registers, and the power by instance group. The lockstep test and
+the power by group are seen to fail on planted bad inputs, while the clock
+latency report judges nothing. CI passed from a clean checkout of
+``f7cfef9`` in 13.8 minutes with none of its steps dropped. ``esu3`` has no
+CI step, since it needs the routed partition and release 1.2's routed top.
+Later commits change only documents and run records.
+
 Open items
 ----------
 
@@ -170,8 +187,9 @@ contents are undefined until the clearing pass after reset (Q7). After
 power-up each macro sees one access with unknown controls at edge 5, and the
 history is written at an unknown address until the first chirp start (Q10).
 The memory clock step matches the SS arrival on placement parasitics only,
-and the FF offsets are measured, not set (Q11). Hold at the macro pins rests
-on the typical-only macro view (Q9).
+and the FF offsets of the macros from the registers' median, which range
+from -5.0 to +0.7 ps, are measured, not set (Q11). Hold at the macro pins
+rests on the typical-only macro view (Q9).
 
 A clock gate on ``held_word`` was tried and dropped, since it failed the
 lockstep test with ``scan_en`` high, so that register keeps release 1.0's
@@ -180,4 +198,7 @@ enable.
 The open items of release 1.2 stay open: the weaknesses W2 to W4, the
 ``rtl`` check's random cycles, DRC judged on the windows that sign-off draws,
 the fakeram macros' typical-only views and empty layout, the kit's missing
-antenna rules, and the handshake findings F1 to F4.
+antenna rules, the handshake findings F1 to F4, the surviving mutants
+(``runs/README.rst``), and the model's unit test ``test_chirps_run_margins``,
+which fails in the copy with the three patches (``build/eco3/src``) as in
+the copies of releases 1.1 and 1.2.
