@@ -49,6 +49,8 @@ export CTS_REGISTER_TREE_MACROS ?=
 export CTS_MEMORY_BUF_OFFSET ?= 3.0
 # the clock tree step; a level whose memories have clock gates names its own
 CTS_SCRIPT ?= flow/cts.tcl
+# the placement step; a level with spare cells names its own
+PLACE_SCRIPT ?= flow/place.tcl
 export SETUP_SLACK_MARGIN ?= 0
 export HOLD_SLACK_MARGIN ?= 0
 export CROSSTALK_REPAIR ?= 1
@@ -130,6 +132,22 @@ $(ECO3_SOURCE_DIR)/design.json: $(BUILD)/eco3/source.sum
 	python3 scripts/eco_stack.py $(addprefix --patch ,$(ECO3_PATCHES)) --flow-config flow/esu3/config.mk \
 	  --out $(ECO3_SOURCE_DIR) $(ECO_COPIED)
 
+# Release 1.4 respins the top with the link's reset rules and gives both
+# levels spare cells: its patch comes after release 1.3's in a copy of its
+# own, which holds the partition esu_beam3 and the respun top.
+ECO4_SOURCE_DIR := $(BUILD)/eco4/src
+ECO4_PATCHES := $(ECO3_PATCHES) eco/link_respin.patch
+
+.PHONY: eco4-source
+eco4-source: $(ECO4_SOURCE_DIR)/design.json
+
+$(BUILD)/eco4/source.sum: FORCE
+	$(call checksum,$(ECO_COPIED) $(ECO4_PATCHES) scripts/eco_source.py scripts/eco_stack.py)
+
+$(ECO4_SOURCE_DIR)/design.json: $(BUILD)/eco4/source.sum
+	python3 scripts/eco_stack.py $(addprefix --patch ,$(ECO4_PATCHES)) --flow-config flow/esu4/config.mk \
+	  --out $(ECO4_SOURCE_DIR) $(ECO_COPIED)
+
 ifdef ECO_SOURCE
 $(SUMS)/synth.sum: $(ECO_SOURCE)/design.json
 endif
@@ -148,11 +166,11 @@ $(RESULTS_DIR)/2_floorplan.odb: $(SUMS)/floorplan.sum
 place: $(RESULTS_DIR)/3_place.odb
 
 $(SUMS)/place.sum: $(RESULTS_DIR)/2_floorplan.odb FORCE
-	$(call checksum,$(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/2_floorplan.v $(LEVEL_INPUTS) $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) $(FLOW_SETTINGS))
+	$(call checksum,$(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/2_floorplan.v $(LEVEL_INPUTS) $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl $(filter-out flow/place.tcl,$(PLACE_SCRIPT)) $(LAYOUT_SCRIPTS) $(FLOW_SETTINGS))
 
 $(RESULTS_DIR)/3_place.odb: $(SUMS)/place.sum
 	@mkdir -p $(LOGS)
-	$(RUN_LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+	$(RUN_LAYOUT) $(PLACE_SCRIPT) 2>&1 | tee $(LOGS)/3_place.log
 
 # clock tree, then setup and hold repair at every corner
 cts: $(RESULTS_DIR)/4_cts.odb
@@ -476,6 +494,14 @@ ci:
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep
 	$(LEVEL_MAKE) LEVEL=esu_beam2 place census check-floorplan equivalence
 	$(SIGNOFF_RUN) signoff/esu_beam2.toml --early $(BUILD)/esu_beam2/3_place.def --out $(BUILD)/signoff/ci-esu_beam2-early
+	$(LEVEL_MAKE) LEVEL=esu_beam3 eco4-source
+	cd $(BUILD)/eco4/src && python3 -m unittest -q model.test_esu_model
+	$(SIGNOFF_RUN) signoff/esu_beam3.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_beam3-function
+	$(SIGNOFF_RUN) signoff/esu4.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu4-function
+	$(LEVEL_MAKE) LEVEL=esu_beam3 place census check-floorplan equivalence
+	$(SIGNOFF_RUN) signoff/esu_beam3.toml --early $(BUILD)/esu_beam3/3_place.def --out $(BUILD)/signoff/ci-esu_beam3-early
+	$(LEVEL_MAKE) LEVEL=esu4 synth
+	$(SIGNOFF_RUN) signoff/esu4.toml --early $(BUILD)/esu4/1_synth.v --out $(BUILD)/signoff/ci-esu4-early
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff:
@@ -498,6 +524,14 @@ signoff:
 	$(LEVEL_MAKE) LEVEL=esu3 all scan-flush reset-sim reset-sim-netlist
 	$(SIGNOFF_RUN) signoff/esu3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu3
 	$(LEVEL_MAKE) LEVEL=esu3 flat-timing check-floorplan eco-abstract power-groups
+	$(LEVEL_MAKE) LEVEL=esu_beam3 eco4-source
+	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep-esu_beam3
+	$(LEVEL_MAKE) LEVEL=esu_beam3 all scan-flush reset-sim clock-latency partition-abstract
+	$(SIGNOFF_RUN) signoff/esu_beam3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_beam3
+	$(LEVEL_MAKE) LEVEL=esu_beam3 power-groups
+	$(LEVEL_MAKE) LEVEL=esu4 all scan-flush reset-sim reset-sim-netlist
+	$(SIGNOFF_RUN) signoff/esu4.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu4
+	$(LEVEL_MAKE) LEVEL=esu4 flat-timing check-floorplan eco-abstract power-groups
 
 # power by instance group against the release before, from both sign-off
 # runs' power reports; four broken copies of a report must each fail

@@ -7,9 +7,13 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
 # partitions by beam number
+set partition_master esu_beam
+if {[info exists ::env(PARTITION_MASTER)]} {
+  set partition_master $::env(PARTITION_MASTER)
+}
 set partitions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "esu_beam"} {
+  if {[[$inst getMaster] getName] eq $partition_master} {
     if {![regexp {g_beam\\?\[(\d+)\\?\]} [$inst getName] -> beam]} {
       error "macros: partition [$inst getName] has no beam number"
     }

@@ -16,9 +16,13 @@ unset_case_analysis [get_ports scan_en]
 
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
-write_timing_model -library_name esu_beam_$view $views/esu_beam_$view.lib
+set cell esu_beam
+if {[info exists ::env(PARTITION_MASTER)]} {
+  set cell $::env(PARTITION_MASTER)
+}
+write_timing_model -library_name ${cell}_$view $views/${cell}_$view.lib
 
 # every layer that the partition routes on is closed to the top, M7 included
 if {$view eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/esu_beam.lef
+  write_abstract_lef -bloat_occupied_layers $views/$cell.lef
 }

@@ -36,7 +36,11 @@ add_pdn_connect -grid core -layers {M2 M9} -min_width_layers {M3 M4 M5 M6 M7 M8}
 
 # partitions: M8 straps over each one cross its M7 supply pins and the M9
 # straps, and stay inside its outline
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells esu_beam -starts_with POWER
+set partition_master esu_beam
+if {[info exists ::env(PARTITION_MASTER)]} {
+  set partition_master $::env(PARTITION_MASTER)
+}
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master -starts_with POWER
 add_pdn_stripe -grid partition -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset 1.2 -starts_with POWER
 add_pdn_connect -grid partition -layers {M7 M8}

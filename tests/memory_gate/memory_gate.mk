@@ -13,14 +13,14 @@ design_files = python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" +
 
 .PHONY: lockstep lockstep-fault
 
-# A folder of revised sources, with every module but esu_beam2 renamed so
-# that they elaborate beside release 1.0's of the same names. The copy keeps
-# the partition's file list under its old name, and the rename fails where
-# that list declares no esu_beam2.
+# A folder of revised sources, with every module but the revised partition
+# renamed so that they elaborate beside release 1.0's of the same names. The
+# copy keeps the partition's file list under its old name, and the rename
+# fails where that list declares no such partition.
 define gated_list
 	test -f $(1)/designs/esu_beam.json || { echo "memory_gate: no sources in $(1), run make eco3-source first"; exit 1; }
 	rm -rf $(2) && mkdir -p $(2)
-	python3 scripts/rename_modules.py --out $(2)/rtl --suffix _gated --keep esu_beam2 \
+	python3 scripts/rename_modules.py --out $(2)/rtl --suffix _gated --keep $(or $(3),esu_beam2) \
 	  $$($(design_files) $(1)/designs/esu_beam.json $(1)) $(1)/tb/fakeram_256x64.sv $(1)/tb/fakeram7_256x32.sv \
 	  > $(2)/gated.f
 endef
@@ -48,6 +48,18 @@ lockstep-fault: $(MEMORY_GATE_DIR)/reference.f
 	grep -m 3 '^LOCKSTEP GATE' $(MEMORY_GATE_DIR)/fault/revised/lockstep.log || true
 	grep -m 3 '^LOCKSTEP MISMATCH' $(MEMORY_GATE_DIR)/fault/revised/lockstep.log
 	grep -q '^LOCKSTEP FAIL' $(MEMORY_GATE_DIR)/fault/revised/lockstep.log
+
+# Release 1.4's partition is release 1.3's under the cell name esu_beam3; the
+# same bench runs it, with the instance's module name changed in a copy.
+ECO4_SOURCE_DIR ?= build/eco4/src
+.PHONY: lockstep-esu_beam3
+lockstep-esu_beam3: $(MEMORY_GATE_DIR)/reference.f
+	$(call gated_list,$(ECO4_SOURCE_DIR),$(MEMORY_GATE_DIR)/esu_beam3,esu_beam3)
+	sed 's/^  esu_beam2 revised (/  esu_beam3 revised (/' $(MEMORY_GATE_BENCH) > $(MEMORY_GATE_DIR)/esu_beam3/lockstep_tb.sv
+	grep -q '^  esu_beam3 revised (' $(MEMORY_GATE_DIR)/esu_beam3/lockstep_tb.sv
+	$(RUN_MEMORY_GATE_SIM) $(MEMORY_GATE_DIR)/esu_beam3 $(MEMORY_GATE_DIR)/esu_beam3/lockstep_tb.sv $< $(MEMORY_GATE_DIR)/esu_beam3/gated.f
+	grep -q '^LOCKSTEP PASS' $(MEMORY_GATE_DIR)/esu_beam3/lockstep.log
+	! grep -q 'LOCKSTEP FAIL' $(MEMORY_GATE_DIR)/esu_beam3/lockstep.log
 
 .PHONY: FORCE
 FORCE:
