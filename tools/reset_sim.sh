@@ -52,7 +52,7 @@ top_runs() {
     if [[ $order == together ]]; then
       run "${name}_together" esu_reset_tb "$@"
     else
-      run "${name}_${order%%=*}" esu_reset_tb "$@" "+$order"
+      run "${name}_${order/=/_}" esu_reset_tb "$@" "+$order"
     fi
   done
 }
