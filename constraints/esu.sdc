@@ -150,7 +150,8 @@ set_max_delay $core_period -ignore_clock_latency -from $response_words -to $scen
 set_false_path -hold -from $response_words -to $scen_clock
 
 # The core side's request is a level, held until the scenario side has
-# answered through its synchronizer.
-set core_handshake [get_cells {u_link_core_control.core_request*}]
+# answered through its synchronizer. From release 1.4 the core side's open
+# level (core_open) crosses the same way, and the pattern takes both.
+set core_handshake [get_cells {u_link_core_control.core_*}]
 set_max_delay $core_period -ignore_clock_latency -from $core_handshake -to $scen_clock
 set_false_path -hold -from $core_handshake -to $scen_clock
