@@ -324,7 +324,18 @@ made_by_lef := make views, flow/abstract.tcl, from the routed database
 made_by_lib = make views, flow/views.tcl, from the routed database with extracted parasitics, $(view_corner_$(1)) corner alone in its session
 made_by_sdc = make views, flow/mode_sdc.tcl, constraints/$(DESIGN_NAME).sdc in mode $(1) on the routed database
 
+# spare cells for ECO scripts, on a level that has them
+HANDOFF_FILES += $(if $(SPARE_CELLS),$(HANDOFF)/$(DESIGN_NAME)_spares.txt)
+
 handoff: $(HANDOFF_FILES)
+
+$(VIEWS)/spares.txt: $(RESULTS_DIR)/6_final.odb scripts/spare_list.py
+	@mkdir -p $(VIEWS)
+	python3 scripts/spare_list.py $(RESULTS_DIR)/6_final.def --design $(DESIGN_NAME) --out $@
+
+$(HANDOFF)/$(DESIGN_NAME)_spares.txt: $(VIEWS)/spares.txt scripts/handoff_view.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff_view.py $< $@ --made-by "make handoff, scripts/spare_list.py, from the final layout"
 
 $(HANDOFF)/%.lef: $(VIEWS)/%.lef scripts/handoff_view.py
 	@mkdir -p $(HANDOFF)
@@ -397,7 +408,38 @@ $(VIEWS)/vt_census.txt: $(RESULTS_DIR)/6_final.odb scripts/vt_census.py
 check-floorplan: $(PLACED_DEF:.def=.odb)
 	python3 scripts/check_floorplan.py --config $(FLOORPLAN_CONFIG) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)$(if $(PARTITION_NETLIST), \
-	  --top --partition $(PARTITION_NETLIST:.v=.def) --partition-master $(SCAN_PARTITION_MASTER)$(if $(wildcard $(RESULTS_DIR)/6_final.def), --routed $(RESULTS_DIR)/6_final.def))
+	  --top --partition $(PARTITION_NETLIST:.v=.def) --partition-master $(SCAN_PARTITION_MASTER)$(if $(wildcard $(RESULTS_DIR)/6_final.def), --routed $(RESULTS_DIR)/6_final.def))$(if $(SPARE_CELLS), --spares flow/$(LEVEL)/config.mk)
+
+# the floorplan check with the level's spare rules, on the placed layout given
+check_spares_on = python3 scripts/check_floorplan.py --config $(FLOORPLAN_CONFIG) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+  --floorplan $(FLOORPLAN_DEF) --placed $(1)$(if $(PARTITION_NETLIST), --top --partition $(PARTITION_NETLIST:.v=.def) \
+  --partition-master $(SCAN_PARTITION_MASTER)) --spares flow/$(LEVEL)/config.mk
+
+# The floorplan check must fail on a flop that is off the chains and not a
+# spare, on the spares removed, and on the spares clumped in one place.
+SPARE_FAULTS := $(RESULTS_DIR)/faults/spares
+spare_line := ^ *- spare_[0-9]+_[^ ]+ [^ (]+ \+
+
+.PHONY: spare-fault
+spare-fault: $(PLACED_DEF:.def=.odb)
+	rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)
+	sed 's/\<spare_0_sdfh\>/fault_flop/g' $(PLACED_DEF) > $(SPARE_FAULTS)/off_chain.def
+	! $(call check_spares_on,$(SPARE_FAULTS)/off_chain.def) > $(SPARE_FAULTS)/off_chain.log
+	grep 'FAIL .*scan flops on a chain' $(SPARE_FAULTS)/off_chain.log
+	awk '!/$(spare_line)/' $(PLACED_DEF) > $(SPARE_FAULTS)/removed.def
+	! $(call check_spares_on,$(SPARE_FAULTS)/removed.def) > $(SPARE_FAULTS)/removed.log
+	grep 'FAIL .* 0 spare groups' $(SPARE_FAULTS)/removed.log
+	awk '/$(spare_line)/ {if (!at) {match($$0, /\( -?[0-9]+ -?[0-9]+ \)/); at = substr($$0, RSTART, RLENGTH)} sub(/\( -?[0-9]+ -?[0-9]+ \)/, at)} {print}' \
+	  $(PLACED_DEF) > $(SPARE_FAULTS)/clumped.def
+	! $(call check_spares_on,$(SPARE_FAULTS)/clumped.def) > $(SPARE_FAULTS)/clumped.log
+	grep 'FAIL .*um of a spare group' $(SPARE_FAULTS)/clumped.log
+
+# spares near the cells that releases 1.1 and 1.2 changed, found by name in the top
+.PHONY: spare-reach
+spare-reach: $(RESULTS_DIR)/6_final.odb
+	python3 scripts/spare_reach.py $(RESULTS_DIR)/6_final.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --eco "release 1.1" $(BUILD)/esu_eco/eco_cone.json --eco "release 1.2" $(BUILD)/esu_eco2/eco_cone.json \
+	  | tee $(RESULTS_DIR)/spare_reach.txt
 
 early: $(RESULTS_DIR)/3_place.odb
 	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_NAME).early
@@ -498,7 +540,9 @@ ci:
 	cd $(BUILD)/eco4/src && python3 -m unittest -q model.test_esu_model
 	$(SIGNOFF_RUN) signoff/esu_beam3.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_beam3-function
 	$(SIGNOFF_RUN) signoff/esu4.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu4-function
-	$(LEVEL_MAKE) LEVEL=esu_beam3 place census check-floorplan equivalence
+	$(LEVEL_MAKE) LEVEL=esu3 eco3-source
+	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/link_sweep/link_sweep.mk link-sweeps
+	$(LEVEL_MAKE) LEVEL=esu_beam3 place census check-floorplan spare-fault equivalence
 	$(SIGNOFF_RUN) signoff/esu_beam3.toml --early $(BUILD)/esu_beam3/3_place.def --out $(BUILD)/signoff/ci-esu_beam3-early
 	$(LEVEL_MAKE) LEVEL=esu4 synth
 	$(SIGNOFF_RUN) signoff/esu4.toml --early $(BUILD)/esu4/1_synth.v --out $(BUILD)/signoff/ci-esu4-early
@@ -526,12 +570,13 @@ signoff:
 	$(LEVEL_MAKE) LEVEL=esu3 flat-timing check-floorplan eco-abstract power-groups
 	$(LEVEL_MAKE) LEVEL=esu_beam3 eco4-source
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep-esu_beam3
-	$(LEVEL_MAKE) LEVEL=esu_beam3 all scan-flush reset-sim clock-latency partition-abstract
+	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/link_sweep/link_sweep.mk link-sweeps
+	$(LEVEL_MAKE) LEVEL=esu_beam3 all frozen-start scan-flush reset-sim clock-latency partition-abstract
 	$(SIGNOFF_RUN) signoff/esu_beam3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_beam3
-	$(LEVEL_MAKE) LEVEL=esu_beam3 power-groups
+	$(LEVEL_MAKE) LEVEL=esu_beam3 power-groups check-floorplan spare-fault
 	$(LEVEL_MAKE) LEVEL=esu4 all scan-flush reset-sim reset-sim-netlist
 	$(SIGNOFF_RUN) signoff/esu4.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu4
-	$(LEVEL_MAKE) LEVEL=esu4 flat-timing check-floorplan eco-abstract power-groups
+	$(LEVEL_MAKE) LEVEL=esu4 flat-timing check-floorplan spare-fault spare-reach eco-abstract power-groups
 
 # power by instance group against the release before, from both sign-off
 # runs' power reports; four broken copies of a report must each fail

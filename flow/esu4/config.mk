@@ -24,7 +24,8 @@ export TYPICAL_LIB_FILES = $(call library_set,TT) $(PARTITION_VIEWS)/esu_beam3_t
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/esu_beam3.lef
 export ADDITIONAL_GDS = $(BUILD)/esu_beam3/6_final.gds
 export SCAN_PARTITION_MASTER = esu_beam3
-export PARTITION_SCAN_FLOPS := $(or $(shell grep -c '^ *SDFH' $(PARTITION_DB:.odb=.v) 2>/dev/null),0)
+# the partition's spare flops are on no chain
+export PARTITION_SCAN_FLOPS := $(or $(shell grep '^ *SDFH' $(PARTITION_DB:.odb=.v) 2>/dev/null | grep -vc ' spare_'),0)
 PARTITION_NETLIST := $(BUILD)/esu_beam3/6_final.v
 export SCAN_FLUSH_PARTITIONS = $(PARTITION_NETLIST)
 export FLAT_NETLISTS = $(PARTITION_NETLIST)
@@ -51,6 +52,35 @@ FLOORPLAN_CONFIG = flow/esu/config.mk
 export RESET_RTL = $(ECO_SOURCE)/rtl
 export RESET_TB = $(ECO_SOURCE)/tb/reset
 RESET_SIM_NETLIST = $(PARTITION_NETLIST)
+# orders: both pins low from power-up, released together, 1,000 cycles apart
+# in either order; the core pin falling 10, 100 and 1,000 core_clk cycles
+# after the scenario's; the scenario pin falling 68 core_clk cycles after the
+# core's (F1's measured limit); and release 1.2's three orders
+export RESET_ORDERS = together core_release_after=0 core_release_after=1000 scen_release_after=0 \
+  scen_release_after=1000 core_fall_after=10 core_fall_after=100 core_fall_after=1000 scen_fall_after=68 \
+  scen_reset_delay=12 core_reset_delay=8
 
 # power by group against release 1.3's top
 POWER_BEFORE = esu3
+
+# spare cells for metal-only ECOs, added once the scan chains are stitched;
+# flops take the clock of the nearest working flop, so scen_clk beside the link
+PLACE_SCRIPT = flow/place_spares.tcl
+export SPARE_CELLS = NAND2xp5_ASAP7_75t_R NOR2xp67_ASAP7_75t_R INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_R AO22x1_ASAP7_75t_R AOI21xp5_ASAP7_75t_R OAI21xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_GATE_CELL = ICGx1_ASAP7_75t_R
+export SPARE_GATE_EVERY = 4
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SPARE_CLOCKS = core_clk scen_clk
+# The strips and the center channel need about 24 groups for the 30 um
+# reach. The west region, the core's west edge plus WEST_REGION_WIDTH, holds
+# most of the logic and both earlier ECOs, and gets a grid twice as dense, so
+# that it holds most of the groups. Together they come to about 2.6%.
+export SPARE_PITCH = 50
+export SPARE_DENSE_BOX = 0 0 31.104 321.03
+export SPARE_DENSE_PITCH = 23
+export SPARE_REACH = 30
+export SPARE_REACH_MARGIN = 3
+export SPARE_SHARE = 2
+export SPARE_SHARE_TOLERANCE = 0.75
