@@ -2,18 +2,22 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import shlex
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
-def read_config(path):
+def read_config(path, continued=False):
     settings = {}
-    for line in open(path):
+    text = open(path).read()
+    if continued:
+        text = re.sub(r"\\\n", " ", text)
+    for line in text.splitlines():
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match and not line.lstrip().startswith("#"):
             settings[match.group(1)] = match.group(2)
@@ -243,8 +247,21 @@ def check_layers(checker, settings, design):
     checker.check(not supply_above, f"no supply wire above {settings['PDN_PIN_LAYER']}")
 
 
+SPARE_NAME = re.compile(r"spare_(\d+)_")
+SPARE_EXEMPTION = "spare_* flops exempt as ECO spares (D, SI and SE tied, off the chains by design)"
+
+
+def spare_flops(design):
+    return {name for name, component in design.components.items() if component[0].startswith("SDFH") and SPARE_NAME.match(plain(name))}
+
+
+def exempted(text, spares):
+    return f"{text}, with {len(spares)} {SPARE_EXEMPTION}" if spares else text
+
+
 def check_chains(checker, settings, design):
-    scan_flops = {name for name, component in design.components.items() if component[0].startswith("SDFH")}
+    spares = spare_flops(design)
+    scan_flops = {name for name, component in design.components.items() if component[0].startswith("SDFH")} - spares
     plain_flops = sorted(name for name, component in design.components.items() if re.match(r"(DFF|SDFL)", component[0]))
     checker.check(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} are not)")
     loads = defaultdict(list)
@@ -266,7 +283,7 @@ def check_chains(checker, settings, design):
 
     enable_nets = set(followed(design.pins["scan_en"]["net"])) if "scan_en" in design.pins else set()
     off_enable = sorted(flop for flop in scan_flops if pin_net.get((flop, "SE")) not in enable_nets)
-    checker.check(not off_enable, f"every scan enable on the scan_en tree ({len(off_enable)} are not)")
+    checker.check(not off_enable, exempted(f"every scan enable on the scan_en tree ({len(off_enable)} are not)", spares))
 
     chains = int(settings["SCAN_CHAINS"])
     visited = set()
@@ -295,7 +312,7 @@ def check_chains(checker, settings, design):
         checker.check(ended and length > 0, f"chain {chain}: scan_in[{chain}] through {length} flops to scan_out[{chain}]")
     if lengths:
         checker.check(max(lengths) - min(lengths) <= 1, f"chains balanced ({', '.join(map(str, lengths))})")
-    checker.check(visited == scan_flops, f"{len(visited)} of {len(scan_flops)} scan flops on a chain")
+    checker.check(visited == scan_flops, exempted(f"{len(visited)} of {len(scan_flops)} scan flops on a chain", spares))
 
 
 PARTITION_MASTER = "esu_beam"
@@ -654,7 +671,8 @@ def partition_chains(checker, path, directions):
     print(f"partition: {path}")
     design = Def(path)
     connections = Connections(design, directions)
-    flops = {name for name, component in design.components.items() if component[0].startswith("SDFH")}
+    spares = spare_flops(design)
+    flops = {name for name, component in design.components.items() if component[0].startswith("SDFH")} - spares
     plain_flops = [name for name, component in design.components.items() if re.match(r"(DFF|SDFL|DHL|DLL)", component[0])]
     checker.check(not plain_flops, f"every partition flop is a scan flop ({len(plain_flops)} are not)")
     lengths = {}
@@ -669,23 +687,28 @@ def partition_chains(checker, path, directions):
         covered.update(members)
         lengths[f"scan_out[{match.group(1)}]"] = len(members)
         checker.check(elements is not None and len(members) == len(elements) and members, f"partition chain {match.group(1)}: {name} through {len(members)} flops to scan_out[{match.group(1)}]")
-    checker.check(covered == flops, f"{len(covered)} of {len(flops)} partition scan flops on a chain")
+    checker.check(covered == flops, exempted(f"{len(covered)} of {len(flops)} partition scan flops on a chain", spares))
     return lengths
 
 
 def check_top_chains(checker, settings, design, directions, lengths, partitions):
     connections = Connections(design, directions)
     lockup_master = settings["SCAN_LOCKUP_CELL"]
-    flops = {name for name, component in design.components.items() if component[0].startswith("SDFH")}
+    spares = spare_flops(design)
+    spare_gates = {name for name, component in design.components.items() if component[0].startswith("ICG") and SPARE_NAME.match(plain(name))}
+    flops = {name for name, component in design.components.items() if component[0].startswith("SDFH")} - spares
     latches = {name for name, component in design.components.items() if re.match(r"(DHL|DLL)", component[0])}
     plain_flops = sorted(plain(name) for name, component in design.components.items() if re.match(r"(DFF|SDFL)", component[0]))
     checker.check(not plain_flops, f"every top flop is a scan flop ({len(plain_flops)} are not)")
 
     enables = set(connections.followed(design.pins["scan_en"]["net"])) if "scan_en" in design.pins else set()
-    takers = [(name, "SE") for name in flops] + [(name, "SE") for name, component in design.components.items() if component[0].startswith("ICG")]
+    takers = [(name, "SE") for name in flops] + [(name, "SE") for name, component in design.components.items() if component[0].startswith("ICG") and name not in spare_gates]
     takers += [(name, "scan_en") for name, component in partitions.values()]
     off_enable = sorted(plain(name) for name, pin in takers if connections.pin_net.get((name, pin)) not in enables)
-    checker.check(not off_enable, f"every scan enable of {len(takers)} flops, clock gates and partitions on the scan_en tree ({len(off_enable)} are not)")
+    text = f"every scan enable of {len(takers)} flops, clock gates and partitions on the scan_en tree ({len(off_enable)} are not)"
+    if spares or spare_gates:
+        text += f", with {len(spares)} spare_* flops and {len(spare_gates)} spare_* clock gates exempt as ECO spares (inputs tied, off the chains by design)"
+    checker.check(not off_enable, text)
 
     beams = {name: beam for beam, (name, component) in partitions.items()}
     chains = int(settings["SCAN_CHAINS"])
@@ -740,8 +763,149 @@ def check_top_chains(checker, settings, design, directions, lengths, partitions)
     segments = {(name, f"scan_out[{index}]") for name, component in partitions.values() for index in range(len(lengths))}
     print(f"  info  chain lengths {', '.join(map(str, chain_lengths))}")
     checker.check(set(used) == segments and all(count == 1 for count in used.values()), f"{len(used)} of {len(segments)} partition chains on a chain, each once")
-    checker.check(flops <= visited, f"{len(flops & visited)} of {len(flops)} top scan flops on a chain")
+    checker.check(flops <= visited, exempted(f"{len(flops & visited)} of {len(flops)} top scan flops on a chain", spares))
     checker.check(latches <= visited, f"{len(latches & visited)} of {len(latches)} latches are lockup latches on a chain")
+
+
+SPARE_KEYS = ("SPARE_CELLS", "SPARE_GATE_CELL", "SPARE_GATE_EVERY", "SPARE_TIE_LOW", "SPARE_TIE_HIGH", "SPARE_CLOCKS",
+              "SPARE_REACH", "SPARE_SHARE", "SPARE_SHARE_TOLERANCE")
+RVT_SUFFIX = "_ASAP7_75t_R"
+
+
+def centre(component, sizes):
+    box = box_of(component, sizes)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_spares(checker, spare_settings, design, sizes, classes, directions, regions=None):
+    missing = [key for key in SPARE_KEYS if key not in spare_settings]
+    checker.check(not missing, f"spare settings complete ({', '.join(missing) + ' missing' if missing else ', '.join(SPARE_KEYS)})")
+    if missing:
+        return {}
+    cells = spare_settings["SPARE_CELLS"].split()
+    gate = spare_settings["SPARE_GATE_CELL"]
+    every = int(spare_settings["SPARE_GATE_EVERY"])
+    ties = (spare_settings["SPARE_TIE_LOW"], spare_settings["SPARE_TIE_HIGH"])
+    clocks = spare_settings["SPARE_CLOCKS"].split()
+    reach = float(spare_settings["SPARE_REACH"])
+    share = float(spare_settings["SPARE_SHARE"])
+    tolerance = float(spare_settings["SPARE_SHARE_TOLERANCE"])
+
+    groups = defaultdict(dict)
+    for name, component in design.components.items():
+        match = SPARE_NAME.match(plain(name))
+        if match:
+            groups[int(match.group(1))][name] = component
+    count = len(groups)
+    checker.check(count > 0 and sorted(groups) == list(range(count)), f"{count} spare groups, numbered spare_0 to spare_{max(count - 1, 0)}")
+    if not count:
+        return {}
+
+    # composition, kit, placement
+    wrong = []
+    for index, members in sorted(groups.items()):
+        expected = Counter(cells + list(ties) + ([gate] if index % every == 0 else []))
+        found = Counter(component[0] for component in members.values())
+        if found != expected:
+            extra = ", ".join(f"{master} {found[master] - expected[master]:+d}" for master in sorted(set(found) | set(expected)) if found[master] != expected[master])
+            wrong.append(f"spare_{index} ({extra})")
+    gates = sum(1 for members in groups.values() for component in members.values() if component[0] == gate)
+    checker.check(not wrong, f"every group holds {' '.join(cells)}, both ties, and every {every}th group {gate} ({gates} in all; {len(wrong)} wrong{': ' + '; '.join(wrong[:4]) if wrong else ''})")
+    spares = {name: component for members in groups.values() for name, component in members.items()}
+    other_kit = sorted({component[0] for component in spares.values() if not component[0].endswith(RVT_SUFFIX)})
+    checker.check(not other_kit, f"every spare an RVT cell, {RVT_SUFFIX} ({len(other_kit)} other{': ' + ', '.join(other_kit) if other_kit else ''})")
+    unplaced = sorted(plain(name) for name, component in spares.items() if component[2] is None or component[0] not in sizes)
+    checker.check(not unplaced, f"every spare placed ({len(unplaced)} not{': ' + ', '.join(unplaced[:5]) if unplaced else ''})")
+    if unplaced:
+        return spares
+
+    # ties: every input on the group's own tie cells, but for the flops' clocks
+    connections = Connections(design, directions)
+    untied = []
+    for index, members in sorted(groups.items()):
+        tie_nets = {connections.pin_net.get((name, pin)) for name, component in members.items() if component[0] in ties
+                    for pin, direction in directions.get(component[0], {}).items() if direction == "OUTPUT"}
+        tie_nets.discard(None)
+        for name, component in members.items():
+            for pin, direction in directions.get(component[0], {}).items():
+                if direction != "INPUT" or (pin == "CLK" and component[0].startswith("SDFH")):
+                    continue
+                if connections.pin_net.get((name, pin)) not in tie_nets:
+                    untied.append(f"{plain(name)}/{pin}")
+    checker.check(not untied, f"every spare input on its group's tie cells, the flops' clocks aside ({len(untied)} not{': ' + ', '.join(untied[:5]) if untied else ''})")
+
+    # each spare flop on the clock of the nearest working flop
+    working = [(centre(component, sizes), name) for name, component in design.components.items()
+               if component[0].startswith("SDFH") and name not in spares and component[2] is not None and component[0] in sizes]
+    on_clock = defaultdict(int)
+    stray = []
+    for name, component in sorted(spares.items()):
+        if not component[0].startswith("SDFH"):
+            continue
+        root = connections.clock_root(connections.pin_net.get((name, "CLK")))
+        x, y = centre(component, sizes)
+        nearest = min(working, key=lambda item: math.hypot(item[0][0] - x, item[0][1] - y))[1] if working else None
+        beside = connections.clock_root(connections.pin_net.get((nearest, "CLK"))) if nearest else None
+        on_clock[root] += 1
+        if root not in clocks or root != beside:
+            stray.append(f"{plain(name)} on {root}, beside {plain(nearest) if nearest else 'no flop'} on {beside}")
+    clocked = ", ".join(f"{root} {number}" for root, number in sorted(on_clock.items()))
+    checker.check(not stray, f"every spare flop on the clock of the nearest working flop, one of {' '.join(clocks)} ({clocked}; {len(stray)} not{': ' + '; '.join(stray[:3]) if stray else ''})")
+
+    # spread: the farthest standard cell from its nearest group
+    points = []
+    for index, members in sorted(groups.items()):
+        centres = [centre(component, sizes) for component in members.values()]
+        points.append((sum(x for x, y in centres) / len(centres), sum(y for x, y in centres) / len(centres)))
+    others = []
+    for name, component in design.components.items():
+        kind = classes.get(component[0], "")
+        if name in spares or component[2] is None or component[0] not in sizes or kind == "BLOCK":
+            continue
+        if kind.startswith(("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL")) or "FILLER" in component[0] or "DECAP" in component[0]:
+            continue
+        others.append((centre(component, sizes), name))
+    farthest = (0.0, None, None)
+    for (x, y), name in others:
+        distance = min(math.hypot(x - point_x, y - point_y) for point_x, point_y in points)
+        if distance > farthest[0]:
+            farthest = (distance, name, (x, y))
+    distance, name, where = farthest
+    checker.check(others and distance <= reach, f"every standard cell within {reach:.0f} um of a spare group: the farthest, {plain(name) if name else 'none'}"
+                  + (f" at ({where[0]:.1f}, {where[1]:.1f})" if where else "") + f", is {distance:.1f} um from one")
+
+    # count against the level's cells, ties left out
+    number = sum(1 for component in spares.values() if component[0] not in ties)
+    percent = 100.0 * number / len(others) if others else 0.0
+    checker.check(abs(percent - share) <= tolerance, f"{number} spare cells besides {2 * count} ties, {percent:.2f}% of {len(others)} other cells (target {share:g} +/- {tolerance:g}%)")
+
+    # the top: groups by region, and most of them in the dense box
+    if regions:
+        inside = {region: sum(1 for x, y in points if any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in boxes)) for region, boxes in regions.items()}
+        print(f"  info  spare groups by region: {', '.join(f'{region} {number}' for region, number in inside.items())}")
+    if spare_settings.get("SPARE_DENSE_BOX"):
+        box = [float(value) for value in spare_settings["SPARE_DENSE_BOX"].split()]
+        dense = sum(1 for x, y in points if box[0] <= x < box[2] and box[1] <= y < box[3])
+        checker.check(2 * dense > count, f"most spare groups in the dense box {' '.join(spare_settings['SPARE_DENSE_BOX'].split())} ({dense} of {count})")
+    return spares
+
+
+def check_spares_kept(checker, placed, routed):
+    before = {name: component[0] for name, component in placed.components.items() if SPARE_NAME.match(plain(name))}
+    after = {name: component[0] for name, component in routed.components.items() if SPARE_NAME.match(plain(name))}
+    lost = sorted(plain(name) for name in before if after.get(name) != before[name])
+    checker.check(before and not lost, f"{len(before) - len(lost)} of {len(before)} spares of the placed layout kept, with their cells, in the routed one{': lost ' + ', '.join(lost[:5]) if lost else ''}")
+
+
+def spare_rules(checker, options, design, sizes, classes, directions, regions=None):
+    # spare_* cells and the level's spare settings must come together
+    found = any(SPARE_NAME.match(plain(name)) for name in design.components)
+    if not found and not options.spares:
+        return
+    if not options.spares:
+        checker.check(False, "spare_* cells found, but no spare settings given (--spares)")
+        return
+    check_spares(checker, read_config(options.spares, continued=True), design, sizes, classes, directions, regions)
 
 
 def check_top(options, settings, sizes, classes):
@@ -768,11 +932,14 @@ def check_top(options, settings, sizes, classes):
         check_top_layers(checker, settings, placed)
         checker.check(bool(lengths), "partition chains traced in the partition's layout")
         check_top_chains(checker, settings, placed, directions, lengths, partitions)
+        spare_rules(checker, options, placed, sizes, classes, directions, top_regions(settings, core, sizes[PARTITION_MASTER]))
 
     if options.routed:
         print(f"routed: {options.routed}")
         routed = Def(options.routed)
         check_top_layers(checker, settings, routed, routed=True)
+        if options.spares and options.placed:
+            check_spares_kept(checker, placed, routed)
 
     print(f"{checker.failures} failed" if checker.failures else "all passed")
     return 1 if checker.failures else 0
@@ -786,10 +953,13 @@ def main():
     parser.add_argument("--placed", help="DEF after placement, with the scan chains stitched")
     parser.add_argument("--top", action="store_true", help="hold a top level with its partitions instead of a partition")
     parser.add_argument("--partition", help="top only: the partition's DEF, whose chains the top's chains pass through")
-    parser.add_argument("--routed", help="top only: DEF after routing")
+    parser.add_argument("--routed", help="DEF after routing; the top's layer rules, and with --spares the spares it keeps")
+    parser.add_argument("--spares", help="the level's own settings with the SPARE_* rules (config.mk), for a level with spare cells")
     parser.add_argument("--partition-master", default=PARTITION_MASTER, help="top only: the partitions' cell")
     options = parser.parse_args()
     globals()["PARTITION_MASTER"] = options.partition_master
+    if options.spares and not options.placed:
+        parser.error("--spares needs the placed layout (--placed)")
 
     settings = read_config(options.config)
     sizes, classes = read_lef(options.lef)
@@ -813,6 +983,11 @@ def main():
         check_pins(checker, settings, placed, boxes)
         check_layers(checker, settings, placed)
         check_chains(checker, settings, placed)
+        spare_rules(checker, options, placed, sizes, classes, read_macro_pins(options.lef)[0])
+
+    if options.routed and options.spares and options.placed:
+        print(f"routed: {options.routed}")
+        check_spares_kept(checker, placed, Def(options.routed))
 
     print(f"{checker.failures} failed" if checker.failures else "all passed")
     return 1 if checker.failures else 0

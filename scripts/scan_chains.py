@@ -459,7 +459,11 @@ def main():
         for flop in chain["flops"]:
             placed.setdefault(flop, []).append(index)
     plain = sorted(name for name, scan in flops.items() if not scan)
-    missing = sorted(name for name, scan in flops.items() if scan and name not in placed)
+    # spare flops for metal-only ECOs have D, SI and SE tied and stay off the chains
+    spares = {name for name in flops if re.match(r"spare_\d+_", name.rsplit("/", 1)[-1]) and name not in placed}
+    if spares:
+        print(f"{len(spares)} spare_* flops off the chains, as ECO spares with D, SI and SE tied")
+    missing = sorted(name for name, scan in flops.items() if scan and name not in placed and name not in spares)
     repeated = sorted(name for name, where in placed.items() if len(where) > 1)
     for label, names in (("without a scan path", plain), ("on no chain", missing),
                          ("on several chains", repeated)):

@@ -9,8 +9,11 @@ synth = "build/esu_beam3/1_synth.v"
 def = "build/esu_beam3/6_final.def"
 gds = "build/esu_beam3/6_final.gds"
 
+# the start is release 1.3's final partition with its DESIGN line renamed to
+# esu_beam3 (make LEVEL=esu_beam3 frozen-start), so that it elaborates under
+# this level's name; nothing else in it changes
 [frozen]
-start = "build/esu_beam2/6_final.def"
+start = "build/esu_beam3/esu_beam2_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the respin keeps release 1.3's interface: ports, pin positions and order, and outline"
 

@@ -29,3 +29,14 @@ export SPARE_PITCH = 20
 export SPARE_REACH = 20
 export SPARE_REACH_MARGIN = 3
 export SPARE_SHARE = 1
+export SPARE_SHARE_TOLERANCE = 0.25
+
+# Sign-off's [frozen] start: release 1.3's final partition under this cell's
+# name, because the comparison elaborates the start under the level's name.
+FROZEN_START = $(BUILD)/esu_beam3/esu_beam2_final.def
+.PHONY: frozen-start
+frozen-start: $(FROZEN_START)
+
+$(FROZEN_START): $(BUILD)/esu_beam2/6_final.def
+	sed 's/^DESIGN esu_beam2 ;$$/DESIGN esu_beam3 ;/' $< > $@
+	grep -q '^DESIGN esu_beam3 ;$$' $@
