@@ -329,7 +329,7 @@ HANDOFF_FILES += $(if $(SPARE_CELLS),$(HANDOFF)/$(DESIGN_NAME)_spares.txt)
 
 handoff: $(HANDOFF_FILES)
 
-$(VIEWS)/spares.txt: $(RESULTS_DIR)/6_final.odb scripts/spare_list.py
+$(VIEWS)/spares.txt: $(RESULTS_DIR)/6_final.odb scripts/spare_list.py scripts/check_floorplan.py
 	@mkdir -p $(VIEWS)
 	python3 scripts/spare_list.py $(RESULTS_DIR)/6_final.def --design $(DESIGN_NAME) --out $@
 

@@ -170,3 +170,132 @@ registers. At the top the reference inputs have 0.722 ns, the beam outputs
 bounded by one ``core_clk`` period; the crossings (FIFO pointers, FIFO words
 and the handshake's request and acknowledge) are bounded by one ``core_clk``
 period with the hold check cut.
+
+Spare cells
+-----------
+
+Both levels contain groups of spare cells for metal-only ECOs. They are added by the placement step
+(flow/place_spares.tcl). That step first runs the level's normal placement and scan stitching
+(flow/place.tcl), so the spares stay off the scan chains. Each group contains the cells below, all RVT,
+with every input tied low through the group's own TIELOx1 and every output left open. A TIEHIx1 in each
+group gives an ECO a constant one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - use in an ECO
+   * - NAND2xp5
+     - 1
+     - NAND, AND with an inverter
+   * - NOR2xp67
+     - 1
+     - NOR, OR with an inverter
+   * - INVx1, INVx2
+     - 1 each
+     - inversion, mux select
+   * - BUFx2
+     - 1
+     - repeater on a new or longer net
+   * - AO22x1
+     - 1
+     - 2:1 multiplexer (one select input through an inverter); the kit has no mux cell
+   * - AOI21xp5, OAI21xp5
+     - 1 each
+     - and-or and or-and terms
+   * - XOR2xp5
+     - 1
+     - parity, compare, conditional inversion
+   * - SDFHx1
+     - 1
+     - register on the clock of the logic beside it
+   * - ICGx1
+     - every fourth group
+     - clock gate
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - tie of the group's inputs; constant for an ECO
+
+Spares are named spare_<group>_<cell>, for example spare_12_nand2, spare_12_inv_2 and spare_12_sdfh.
+An ECO script finds them with ``get_cells spare_*``. Groups are numbered from the south edge up and from
+west to east within a row. Every spare except the flop is dont_touch, as are the tie nets. The flop is
+left free because the clock tree builder stops on a dont_touch sink (ODB-0370). After legalization
+every spare is marked FIRM, so later legalization cannot move a group out of reach. The spare flop's
+clock pin is connected to the port net of the clock of the nearest working flop, and the clock tree
+builder then hangs it on the nearest leaf buffer. In the routed partition the 30 spare flops sit on
+leaf buffers of the core_clk tree (23 on BUFx8, 7 on BUFx4). The clock gate's CLK, ENA and SE are tied
+low. It takes no clock power and is not a timing endpoint.
+
+Spare grid
+~~~~~~~~~~
+
+The grid is laid over the bounding box of the free standard-cell rows. That box is divided evenly into
+steps no larger than the pitch, and one point is placed at the centre of each step. A point that falls
+on a macro, partition or blockage moves to the nearest free row. It is dropped if it lands within half
+a step of a point already kept, or if no working cell lies within the reach of it. If any working
+cell is still farther than the reach less SPARE_REACH_MARGIN (3 um) from every point, a group is
+placed beside the farthest such cell, and this repeats until no such cell remains. After
+legalization the same test is repeated against the full reach, using the groups' actual centres.
+
+On a square step of side s, the farthest point is s/√2 from the centre. A 20 um reach would allow
+steps up to 28 um. The partition uses 20 um, which is the denser grid that about 1% of its cells asks
+for. The top's strips are narrow (9.7 to 10 um), so along a strip a group covers about
+±26 um, and a 50 um pitch is used there. The west region holds 15,600 of the top's 20,200 cells and
+both earlier ECOs, and it has a grid of its own at 23 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - esu_beam3
+     - esu4
+   * - reach required
+     - 20 um
+     - 30 um (own regions)
+   * - SPARE_PITCH
+     - 20 um
+     - 50 um; 23 um in the west region (SPARE_DENSE_BOX)
+   * - grid
+     - 4 x 8 steps of 17.8 x 17.8 um over 71.2 x 142.6 um
+     - 7 x 7 steps of 49.3 x 45.6 um; west region 2 x 14 steps of 15.0 x 22.8 um
+   * - grid points
+     - 32
+     - 70 (42 + 28)
+   * - groups kept / added for reach / added after legalization
+     - 30 / 0 / 0
+     - 50 / 3 / 0
+   * - groups
+     - 30
+     - 53: west region 28, center channel 7, north strip 6, south strip 6, east strip 6
+   * - clock gates
+     - 8
+     - 14
+   * - spare flops
+     - 30 on core_clk
+     - 49 on core_clk, 4 on scen_clk
+   * - spare cells without ties
+     - 308
+     - 544
+   * - tie cells
+     - 60
+     - 106
+   * - share of the level's cells (taps left out)
+     - 1.05% of 29,453
+     - 2.66% of 20,488
+   * - farthest cell from a group (measured)
+     - 12.5 um
+     - 26.6 um (g_beam[3].u_output.beam_out[19], east strip)
+   * - spares in every later DEF (4_cts to 6_final)
+     - 368 of 368
+     - 650 of 650
+
+In an earlier top build, legalization moved one group 9.7 um in the center channel, whose west part
+(x 40 to 130 um) is full. The step then added one group after legalization to restore the reach.
+
+The four scen_clk spare flops are in the north half of the west region, beside the link receiver and
+transmitter. Each spare flop is on the same clock as its nearest working flop. The check verifies this,
+so a respin that moves the link moves the spares' clocks with it.
+
+The 30 clocked spare flops cost the partition about 0.03 mW of its 0.11 mW power margin.
+

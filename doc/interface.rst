@@ -181,12 +181,16 @@ Chirp start against register writes
 Each reset against traffic in both FIFOs
    See the link handshake in :doc:`specification`. After a scenario reset the
    host receives no response to a request sent before it, and every command
-   that the core had already received is executed once; in release 1.2, not
-   those received in the last 32 ``core_clk`` cycles of a handshake. After a
-   core reset the commands not yet executed are discarded; a response packet
-   that had started ends with the abort word; no other old response is sent.
-   In both cases ``scen_rx_ready`` stays low until the scenario side has
-   released, and no command is executed twice.
+   that the core had already received is executed once; in releases 1.2
+   and 1.3, not those received in the last 32 ``core_clk`` cycles of a
+   handshake. From release 1.4 every complete command accepted since the
+   last completed handshake is executed, since the ports open only once the
+   core side is open. After a core reset the commands not yet executed are
+   discarded; a response packet that had started ends with the abort word;
+   no other old response is sent. In both cases ``scen_rx_ready`` stays low
+   until the scenario side has released, from release 1.4 until the core
+   side is open as well, and no command is executed twice. In release 1.4
+   ``scen_tx_last`` is 0 while the port is closed and no word is offered.
 
 Reset values
 ------------

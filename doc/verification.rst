@@ -316,6 +316,248 @@ switching, leakage and total power. ``make power-groups-fault`` writes four
 broken copies of a report (a truncated row, an unmatched instance, a dropped
 row and a row scaled tenfold), and each must fail.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 runs the same runs from the copy with the four patches
+(``build/eco4/src``, made by ``make eco4-source``) on the partition
+``esu_beam3``. All twelve bench runs pass on its RTL (sign-off's ``lock``,
+``design`` and ``bench`` checks, 38 s). Two sweeps of the link's reset
+behaviour and four new kinds of four-state reset order are added.
+
+Link sweeps
+^^^^^^^^^^^
+
+``tb/link_sweep/link_sweep_tb.sv`` holds the top of a patched copy and
+drives only the link. The partition is replaced by a stub of the same name
+and ports (``tb/link_sweep/partition_stub.sv``, named ``esu_beam2`` or
+``esu_beam3`` from the copy's macro list), whose outputs are 0. The sweeps
+use the link, the handshake and the executor's own registers, none of which
+reads a partition, and the stub makes a sweep of about 1,000,000 core cycles
+take seconds. List writes, commits, ``BUSY`` and the partitions' reset are
+therefore not part of the sweeps.
+
+The bench's host sends the packets of :doc:`interface`. It keeps each
+offered word until it is taken, holds ``scen_tx_ready`` high except while its
+own reset pin is low, abandons the packet it is sending at its own reset and
+does not see ``core_rst_n``. Every request carries a number of its own in the
+tag and beam fields (the beam field is reserved in register accesses and
+echoed). The requests are:
+
+================================= =====================================================
+request                           used to see
+================================= =====================================================
+CONFIG_WRITE of ``SCRATCH`` or    execution, by a later read; each run writes values of
+``BEAM_BIN`` 0 to 7               its own
+CONFIG_READ, STATUS_READ of       the register model, and execution by the response
+``ERROR_COUNT``
+a one-word packet with the        execution exactly once: it is answered with error 1
+unknown opcode 0x0E               and counted in ``ERROR_COUNT``
+================================= =====================================================
+
+A request is taken when its last word is taken. It is then put in one of
+three classes, by the core resets that the bench applies:
+
+========= ==================================================== ================================
+class     taken                                                required
+========= ==================================================== ================================
+must      at any other time                                    executed once, answered once and
+                                                               in order
+may       before a ``core_rst_n`` fall and not answered by     at most one response, no later
+          then, or in a ``scen_clk`` cycle that starts at      than one ``scen_clk`` cycle after
+          most N = 14.1 ns after the fall                      N
+cut       header taken before the ports closed after a fall,   no response
+          the rest after they opened again
+========= ==================================================== ================================
+
+Requests taken while the ports are open on a ``c_req`` low of at most four
+cycles are must requests, although they fall within N. At its own scenario
+reset the host forgets every outstanding request, so that a response to one
+of them fails the run. A register model is updated when a must request is
+taken, and a core reset clears it.
+
+Each response must answer the oldest outstanding request that may still be
+answered. A must request passed over is a lost command. A response that
+answers none, a response to a cut packet, a response after its deadline, an
+unknown word and a read value that differs from the model each fail the run.
+An abort word (error code 4 with ``scen_tx_last``) may end a read's response
+when a core reset fell after its header.
+
+F2 sweep
+''''''''
+
+Each of the 1,200 runs applies a scenario reset at its minimum length from a
+``scen_clk`` falling edge and queues twelve commands: six CONFIG_WRITEs to
+six of the nine registers (18 words in all with the unknown-opcode packets
+between them). When ``scen_rx_ready`` rises, a second scenario reset falls
+asynchronously at 0.001 + 40 k / 1,200 ns after that ``scen_clk`` edge
+(k = 0 to 1,199, 0.001 to 39.968 ns in steps of 33.3 ps) and is held through
+three rising edges. The clocks run freely, so the ``core_clk`` phase at the
+reset differs from run to run. The host stops sending at the fall. After the
+release it reads ``ERROR_COUNT`` and all nine registers, and the run ends once
+every answer has arrived and 80 further ``scen_clk`` cycles have passed. An
+``ERROR_COUNT`` below the model's counts lost packets, one above it packets
+executed twice, and a register that differs counts one lost write.
+
+F4 sweep
+''''''''
+
+The first core reset of each run falls at a ``core_clk`` falling edge whose
+``scen_clk`` phase (time since the last rising edge) lies within 0.1 ns of
+one of six phases, 0 to 2.667 ns in steps of 0.533 ns. For each phase, one
+run with a single core reset measures the cycle in which the core side
+drops ``c_req`` after the release and the cycle in which the link opens. In
+47 further runs a second core reset falls so that it acts from 23 cycles
+before to 23 cycles after the drop; acting k cycles after it leaves ``c_req``
+low for k cycles. Both resets last 4 cycles, from a falling edge. The host
+offers 48 requests (CONFIG_READ of ``SCRATCH``, an unknown-opcode packet and
+a CONFIG_WRITE of ``SCRATCH``, in turn), with at most three must requests
+outstanding, so that the command FIFO never fills and a low
+``scen_rx_ready`` means closed ports.
+
+Two checks come in addition to the response checks:
+
+* After a ``c_req`` low of at most four ``core_clk`` cycles, ``scen_rx_ready``
+  must stay low until ``c_req`` is next low for longer.
+* After a ``core_rst_n`` fall, ``scen_rx_ready`` must be low in every
+  ``scen_clk`` cycle that starts more than N = 14.1 ns after the fall, until
+  the core side has opened again.
+
+``c_req`` and the core side's open state are read inside the top
+(``u_link_core_control.core_request`` and ``respond_enable``; the macros
+``LINK_SWEEP_CORE_REQUEST`` and ``LINK_SWEEP_CORE_OPEN`` name others), as no
+port shows them. Everything else is seen at the ports.
+
+Runs and results
+''''''''''''''''
+
+``make -f tests/link_sweep/link_sweep.mk link-sweeps`` runs four targets with
+``tools/link_sweep_sim.sh``. The copies come from ``make eco3-source`` and
+``make eco4-source``, which the file does not run. A release 1.3 target passes
+only if the sweep fails and reports at least one lost command.
+
+================== ============== =========================================================
+target             copy           result
+================== ============== =========================================================
+``f2-sweep``       release 1.4    pass: 3,334 commands taken before the second reset, none
+                                  lost
+``f4-sweep``       release 1.4    pass: 24 ``c_req`` lows of one to four cycles, none
+                                  opened the ports; a port open at a fall was last high
+                                  in a cycle 9.064 ns after it
+``f2-sweep-1.3``   release 1.3    fails as required: 2,015 of 4,224 commands lost in 672
+                                  of 1,200 runs
+``f4-sweep-1.3``   release 1.3    fails as required: 15 commands lost in 15 of 282 runs,
+                                  18 openings on a short ``c_req`` low
+================== ============== =========================================================
+
+On release 1.3 the F2 sweep loses commands when the second reset falls 6.401
+to 28.768 ns after ``scen_rx_ready`` rises, that is while the core side waits
+its 32 cycles. Earlier resets find no complete command, and later ones find
+the core side open. A run loses every command taken in it:
+
+================= ===== ===== ===== ===== =====
+commands lost     1     2     3     4     5
+runs              96    193   95    192   96
+================= ===== ===== ===== ===== =====
+
+The design review counted 241 of 1,200 runs with up to seven commands. Its
+stimulus is not in the project, so the counts are not comparable.
+
+On release 1.3 the F4 sweep loses one command in each run in which the
+ports open for one ``scen_clk`` cycle on a ``c_req`` low of one to four
+cycles (2, 3, 5 and 5 runs for lows of 1, 2, 3 and 4 cycles) and the host's
+next packet has a single word. Release 1.3 also opens the scenario side about
+32 cycles before the core side after every core reset, so its ready check
+fails in every run (3,399 cycles). The review counted 16 of 282 runs.
+
+Each sweep takes 3 to 5 s. The four targets take 15 s together with four
+threads.
+
+Four-state reset orders
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The copy's ``tb/reset/esu_reset_tb.sv`` takes one plusarg for each order.
+Each pin falls and rises at a falling edge of its own clock and lasts its
+minimum length (4 ``core_clk``, 3 ``scen_clk`` cycles) unless the order holds
+it longer. Without a plusarg both pins are unknown for three cycles and fall
+together. The run continues for 1,200 core cycles after the later release. It
+fails unless both resets were applied, ``scen_rx_ready`` rose after both
+releases, and ``beam_out``, ``scen_rx_ready``, ``scen_tx_valid`` and
+``scen_tx_last`` were known in every cycle from that rise. The check starts
+at the rise and not at each domain's release, because in the orders with a
+pin held high the scenario side sees an unknown ``c_req`` until the core
+reset has acted (on release 1.4's synthesized netlist for 32 and 344
+``scen_clk`` cycles with ``core_fall_after=100`` and ``=1000``).
+
+============================ ==========================================================
+plusarg                      order
+============================ ==========================================================
+(none), ``together``         both pins fall together after three unknown cycles
+``core_reset_delay=N``       as together, the core pin falling N core cycles later
+``scen_reset_delay=N``       as together, the scenario pin falling N core cycles later
+``core_release_after=N``     both pins low from power-up, the core pin released N
+                             ``core_clk`` cycles after the scenario pin
+``scen_release_after=N``     both pins low from power-up, the scenario pin released N
+                             ``scen_clk`` cycles after the core pin
+``core_fall_after=N``        scenario pin low from power-up, core pin high until it
+                             falls N core cycles later, clocks running
+``scen_fall_after=N``        core pin low from power-up, scenario pin high until it
+                             falls N core cycles later
+============================ ==========================================================
+
+The orders run for release 1.4 are ``together core_release_after=0
+core_release_after=1000 scen_release_after=0 scen_release_after=1000
+core_fall_after=10 core_fall_after=100 core_fall_after=1000
+scen_fall_after=68 scen_reset_delay=12 core_reset_delay=8``.
+
+============================ ============ ============ ============ ============
+order                        1.3 RTL      1.3 netlist  1.4 RTL      1.4 netlist
+============================ ============ ============ ============ ============
+together                     pass         pass         pass         pass
+``core_release_after=0``     pass         pass         pass         pass
+``core_release_after=1000``  pass         pass         pass         pass
+``scen_release_after=0``     pass         pass         pass         pass
+``scen_release_after=1000``  pass         pass         pass         pass
+``core_fall_after=10``       pass         fail         pass         pass
+``core_fall_after=100``      pass         fail         pass         pass
+``core_fall_after=1000``     pass         fail         pass         pass
+``scen_fall_after=68``       pass         fail         pass         pass
+``scen_reset_delay=12``      pass         pass         pass         pass
+``core_reset_delay=8``       pass         pass         pass         pass
+``scen_fall_after=70``       fail         fail         pass         pass
+============================ ============ ============ ============ ============
+
+Release 1.3's netlists are the final netlists of ``esu3`` and ``esu_beam2``.
+Release 1.4's column is the synthesized top (``1_synth.v``, without scan
+chains) around the final netlist of ``esu_beam3``, made only for this check.
+The final netlist of ``esu4`` is still to be run. On release 1.3's netlist
+``scen_rx_ready``, ``scen_tx_valid`` and ``scen_tx_last`` stay unknown in the
+failing orders, and the run ends with::
+
+   RESET FAIL: scen_rx_ready never rose, so the link handshake did not complete
+
+Release 1.3's RTL passes these orders, because its conditions resolve an
+unknown ``c_req`` to one branch. ``scen_fall_after=70`` lies outside F1's
+limit and is not required. Release 1.3's RTL fails it in the same way.
+
+The eleven required orders take 43 s on release 1.3's final netlists and
+18 s on release 1.4's synthesized netlist with four threads, 2 to 10 s each.
+
+Not checked
+^^^^^^^^^^^
+
+* The sweeps run on the RTL alone, with the stub partition. The F4 checks
+  read two signals inside the top, which a netlist need not keep.
+* Neither sweep applies both resets together or a scenario reset with a core
+  reset (run ``reset_both``), and the host never holds ``scen_tx_ready`` low
+  outside its reset, so the abort word is only allowed, not required.
+* A write executed twice in a row writes the same value and is not seen.
+  Double execution is seen for unknown-opcode packets and reads.
+* Only the specified clock periods are simulated, and the synchronizers
+  never resolve late. The handshake proof covers both.
+* The four-state runs no longer check outputs between a domain's release and
+  the link's opening, which release 1.2's runs did.
+
 Mutants
 -------
 

@@ -301,13 +301,14 @@ diff --git a/rtl/link_core_control.sv b/rtl/link_core_control.sv
    output logic take_enable,
    output logic respond_enable,
    output logic pointer_clear
-@@ -19,12 +20,19 @@ module link_core_control (
+@@ -19,12 +20,20 @@ module link_core_control (
      DRAIN
    } state_t;
  
 +  // last counts of the two waits
-+  // The first covers a scenario reset pin that falls up to 68 cycles after
-+  // this side's, so that no bit is read before that side's reset has acted.
++  // The first covers a scenario reset pin that falls up to about 63 cycles
++  // after this side's, so that no bit is read before that side's reset has
++  // acted; up to 68 the side read has acknowledged a known c_req.
 +  localparam logic [6:0] START_COUNT = 7'd73;
 +  localparam logic [6:0] STEADY_COUNT = 7'd15;
 +
@@ -323,7 +324,7 @@ diff --git a/rtl/link_core_control.sv b/rtl/link_core_control.sv
  
    synchronizer #(
      .WIDTH (2)
-@@ -34,63 +42,69 @@ module link_core_control (
+@@ -34,63 +43,69 @@ module link_core_control (
      .sync_out ({scen_request_synced, scen_acknowledge_synced})
    );
  
@@ -341,8 +342,8 @@ diff --git a/rtl/link_core_control.sv b/rtl/link_core_control.sv
 -  // means the scenario side started again: the core side requests again and
 -  // takes nothing from a FIFO that no handshake has opened.
 +  // After a core reset the scenario side's bits are not read for 74 cycles,
-+  // so that a scenario reset held with this one, or falling up to 68 cycles
-+  // later, has acted first. Any acknowledge may still be a scenario side's
++  // so that a scenario reset held with this one, or falling up to about 63
++  // cycles later, has acted first. Any acknowledge may still be a scenario side's
 +  // state from before its reset, so the core side opens only once both bits
 +  // have stayed low for 16 cycles, longer than such a side can hold them low
 +  // before its reset raises the request. A request with the acknowledge low
@@ -411,7 +412,7 @@ diff --git a/rtl/link_core_control.sv b/rtl/link_core_control.sv
              state <= WAIT_ACKNOWLEDGE;
            end
          end
-@@ -99,8 +113,10 @@ module link_core_control (
+@@ -99,8 +114,10 @@ module link_core_control (
    end
  
    // ports and pointers
