@@ -230,6 +230,35 @@ proc clock_port {pin} {
   return ""
 }
 
+# A group on a row span whose middle lies in one of the regions named in
+# SPARE_REGIONS goes inside that region and joins its members, so that the
+# rest of the span (the east strip's clock lane beside the output registers)
+# stays free for the tree's buffers.
+proc region_beside {y span} {
+  if {![info exists ::env(SPARE_REGIONS)]} {
+    return ""
+  }
+  lassign $span low high
+  set middle [expr {($low + $high) / 2}]
+  foreach group [$::block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set named 0
+    foreach pattern $::env(SPARE_REGIONS) {
+      if {[string match $pattern [$group getName]]} {
+        set named 1
+      }
+    }
+    if {!$named} continue
+    foreach box [$region getBoundaries] {
+      if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $middle && $middle < [$box xMax]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
 # The group's cells are laid out in two rows around its point and then
 # legalized with the rest. Every input goes to the group's low tie; the high
 # tie is there for an ECO that needs a constant one. Everything but the flop
@@ -252,6 +281,11 @@ proc add_group {group x y} {
   }]
 
   lassign [nearest_free $x $y] free_x free_y span
+  set region_group [region_beside $free_y $span]
+  if {$region_group ne ""} {
+    set box [lindex [[$region_group getRegion] getBoundaries] 0]
+    set free_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
   set row [lindex $span 4]
   set row_height [expr {[lindex $span 3] - [lindex $span 2]}]
   set width 0
@@ -286,6 +320,9 @@ proc add_group {group x y} {
         continue
       }
       $pin connect $low_net
+    }
+    if {$region_group ne ""} {
+      $region_group addInst $inst
     }
     if {$flop} {
       lappend ::spare_flops $inst

@@ -84,3 +84,7 @@ export SPARE_REACH = 30
 export SPARE_REACH_MARGIN = 3
 export SPARE_SHARE = 2
 export SPARE_SHARE_TOLERANCE = 0.75
+# Groups in the east strip sit inside the output registers' regions, since
+# in the clock lane beside them they pushed the leaf buffers out and the
+# output registers came 64 ps late at SS, past the port skew bound.
+export SPARE_REGIONS = output_*
