@@ -379,6 +379,12 @@ run-pictures:
 	convert $(BUILD)/esu_beam/6_final_small.png -resize 50% -colors 64 runs/esu_beam_final.png
 	convert $(BUILD)/esu_beam2/6_final_small.png -resize 50% -colors 64 runs/esu_beam2_final.png
 
+# worst setup and hold at the link's registers on the slow view's parasitics
+.PHONY: link-timing
+link-timing: $(VIEWS)/$(DESIGN_NAME)_ss.spef flow/link_timing.tcl
+	CORNERS=slow LINK_SPEF=$< $(RUN_LAYOUT) flow/link_timing.tcl > $(RESULTS_DIR)/link_timing.log 2>&1
+	grep '^link_timing:' $(RESULTS_DIR)/link_timing.log
+
 # clock latency at the registers and the memories' clock pins, one corner a
 # session on the parasitics extracted for the hand-off views
 .PHONY: clock-latency
@@ -516,8 +522,9 @@ SIGNOFF_RUN = $(CALLER_ENV) signoff run
 # RELEASE=1 holds both levels to the release bars, with nothing open
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
-# what CI runs on every landing: function of every level, the partitions through placement and
-# their equivalence to the RTL, the early sign-off and the floorplan checks, and the lockstep test
+# what CI runs on every landing: function of every level, release 1.0's partition and the
+# partition under work through placement and their equivalence to the RTL, the early sign-off
+# and the floorplan checks, the lockstep test and the link sweeps
 ci:
 	python3 -m unittest -q model.test_esu_model
 	python3 -m model.cases > /dev/null
@@ -533,14 +540,11 @@ ci:
 	$(SIGNOFF_RUN) signoff/esu_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_eco2-function
 	$(LEVEL_MAKE) LEVEL=esu_beam2 eco3-source
 	$(SIGNOFF_RUN) signoff/esu_beam2.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_beam2-function
-	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep
-	$(LEVEL_MAKE) LEVEL=esu_beam2 place census check-floorplan equivalence
-	$(SIGNOFF_RUN) signoff/esu_beam2.toml --early $(BUILD)/esu_beam2/3_place.def --out $(BUILD)/signoff/ci-esu_beam2-early
 	$(LEVEL_MAKE) LEVEL=esu_beam3 eco4-source
 	cd $(BUILD)/eco4/src && python3 -m unittest -q model.test_esu_model
 	$(SIGNOFF_RUN) signoff/esu_beam3.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_beam3-function
 	$(SIGNOFF_RUN) signoff/esu4.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu4-function
-	$(LEVEL_MAKE) LEVEL=esu3 eco3-source
+	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep-esu_beam3
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/link_sweep/link_sweep.mk link-sweeps
 	$(LEVEL_MAKE) LEVEL=esu_beam3 place census check-floorplan spare-fault equivalence
 	$(SIGNOFF_RUN) signoff/esu_beam3.toml --early $(BUILD)/esu_beam3/3_place.def --out $(BUILD)/signoff/ci-esu_beam3-early
