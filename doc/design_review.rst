@@ -672,3 +672,164 @@ others stay open.
      - The echo's first samples carry the loop's phase transient. Presetting
        the phase from the first usable sample would remove it.
 
+
+Review of release 1.4
+---------------------
+
+Release 1.4 respins the top to close F2 to F4 of the release 1.2 review and
+the four-state orders that release 1.3's netlist failed, and gives both
+levels spare cells (:doc:`specification`, reset rules of release 1.4;
+:doc:`floorplan`, spare cells). The plan was reviewed before the RTL was
+changed (S1 to S4). F2, F3 and F4 above are closed in release 1.4 by the
+rules of that section and stay as stated for releases 1.2 and 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The four-state orders first asked for either reset released up to
+       1,000 cycles after the other. With both pins low from power-up
+       release 1.3 already passes, so the rule could not tell the releases
+       apart, while a scenario pin falling 1,000 ``scen_clk`` cycles late
+       (2,880 ``core_clk`` cycles) cannot be met inside the 128-cycle bound
+       (F1 saw an unknown command from 70 cycles).
+     - high
+     - The orders are both pins low from power-up and released 0 to 1,000
+       cycles apart in either order, the core pin falling 10 to 1,000 cycles
+       after the scenario's, and the scenario pin falling late only within
+       F1's limit of 68 cycles. A ``c_req`` high takes the scenario side to
+       a known state from any state, and the core side's first wait is 74
+       cycles.
+     - ``make LEVEL=esu4 reset-sim reset-sim-netlist`` in ``make signoff``
+       (eleven orders); release 1.3's netlist fails the core-late and
+       scenario-late orders (:doc:`verification`, release 1.4)
+   * - S2
+     - A one-sample filter on ``c_req`` meets "a one-cycle low never opens"
+       yet a 3.33 ns low sampled twice at 3.2 ns still opens the ports
+       12.6 ns after the fall, and a bound of four cycles after the fall
+       rejected the correct closing path of five ``scen_clk`` cycles when
+       the first stage resolves late.
+     - medium
+     - No filter: the ports open only behind the core side's open level
+       ``c_open``, which a short low never raises. The rule bounds
+       ``scen_rx_ready`` by N = 14.1 ns after the fall, derived with a late
+       first stage, and the proof checks it at the specified clock ratio.
+     - ``make -f tests/formal/formal.mk prove-handshake-1.4``; F4 sweep
+       (``make -f tests/link_sweep/link_sweep.mk f4-sweep``)
+   * - S3
+     - A spare flop that is not a scan flop fails the floorplan check's
+       "every flop is a scan flop", an ``SDFHx1`` off the chains fails "on a
+       chain", an unclocked one is an unconstrained endpoint, and tied
+       inputs could fail the structure check.
+     - medium
+     - Spare flops are ``SDFHx1`` clocked from the nearest leaf of their
+       region's clock with D, SI and SE tied. The floorplan check and the
+       scan flush exempt ``spare_*`` by name with the reason, and the check
+       fails on a flop off the chains under another name. Sign-off's
+       ``structure`` and ``constrained`` need no entry.
+     - ``make LEVEL=esu_beam3 spare-fault`` in CI; sign-off ``structure``,
+       ``constrained`` of ``esu_beam3`` and ``esu4``
+   * - S4
+     - The kit has no 2:1 multiplexer, and a 1% pool on a 30 um grid gives 2
+       or 3 groups (16 to 24 gates) inside the 9 x 46 um and 27 x 92 um
+       boxes of the 43- and 59-gate ECOs of releases 1.1 and 1.2, with no
+       clock gate.
+     - medium
+     - AO22 with an inverter stands for the multiplexer. The top's pool is
+       about 2.6% of its cells, 28 of 53 groups in the west region, flops on
+       both clocks, and an ``ICGx1`` in every fourth group. The integration
+       notes say what a metal-only change cannot do.
+     - spare list in ``handoff/esu4/``; ``make LEVEL=esu4 spare-reach``
+       (``runs/release-1.4-respin.rst``)
+
+The plan review also found these sound: the completion bound with a filter
+and a core-open crossing, the abstracts from a fresh layout, the cell
+ceilings, the partition's area, the FIFO depth for F2's window, the F3 case
+in the proof harness, the abort word's path, the tie cells of the kit and the
+new synchronizer flops on the ``scen_clk`` chain.
+
+A reviewer who had not worked on the change was then given the requirements,
+the specification and the change, and worked these cases through the changed
+RTL before the layout was final: a scenario reset in each cycle of the window
+before the core side opens, a core reset on each of the four cycles after
+``c_req`` falls, a core reset with a response packet half sent, a scenario
+reset in mid-packet, both resets from an unknown power-up state in the
+orders of the rule, scan shift and capture through the new link logic, and
+the new crossing's entry in the sign-off configuration. The reviewer found
+no fault in function. R1 to R3 are that review's findings, R4 a case that the
+extended handshake proof found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The first derivation of N (14.1 ns) left out the reset input's path to
+       its synchronizer and ``c_open``'s path to the scenario side's, each of
+       which the constraints allow 1.111 ns. With both at 1.0 ns a core pin
+       falling while the core side is open leaves ``scen_rx_ready`` high in
+       a cycle that starts 16.04 ns after the fall.
+     - medium
+     - The specification states N = 16.3 ns with both path terms, and
+       14.1 ns without them, as the proof and the sweep model the
+       crossings. The RTL is unchanged.
+     - F4 sweep (last high cycle 9.06 ns after a fall, checked against
+       14.1 ns); ``prove-handshake-1.4``
+   * - R2
+     - The margin for a late scenario pin was counted with the scenario
+       reset acting on the third edge and the core side sampling at 78
+       cycles. With a late first stage and the path delays the derivation
+       covers about 63 cycles, not 68, and the completion bound's longest
+       path with all four crossings at their path limit is 127.9 of 128
+       cycles.
+     - low
+     - The specification states both. Between 63 and 68 cycles the core
+       side reads a known acknowledge and restarts once, so no output
+       becomes unknown; the four-state simulation runs the order at 68
+       cycles on the final netlist.
+     - ``make LEVEL=esu4 reset-sim-netlist`` (``scen_fall_after=68``)
+   * - R3
+     - From an unknown power-up state the transmitter becomes known only
+       once it can give up its word, so a host that holds ``scen_tx_ready``
+       low through the handshake leaves ``scen_tx_valid`` and
+       ``scen_tx_last`` unknown in a gate netlist (shown on a netlist of
+       the scenario side alone). The receiver depends on ``scen_rx_valid``
+       low in the same way. The RTL hides it.
+     - low
+     - Not changed, since an offered word must be kept until it is taken.
+       The specification states that the four-state rule holds with the
+       host keeping ``scen_rx_valid`` low and ``scen_tx_ready`` high until
+       the link has opened.
+     - listed; the four-state runs hold the host so
+   * - R4
+     - A core pin that falls two ``core_clk`` cycles before the core side's
+       second wait ends lets the core side enter its open state for one
+       cycle before the reset acts. The one-cycle ``c_open`` is sampled by
+       the scenario side, which opens its ports for one ``scen_clk`` cycle
+       about 7 ns after that fall, with the core side in reset.
+     - low
+     - None needed: the opening lies inside N of the fall, as the rule
+       allows for a longer ``c_req`` low that ended just before the reset
+       acted, and a command taken then is discarded with the core reset.
+       The specification says so.
+     - ``prove-handshake-1.4`` (property of the rule with the window)
+
+The reviewer found these sound: no command accepted while the core side is
+closed, the four cycles after ``c_req`` falls, the abort word and the
+response order, a command completed on the edge before a scenario reset
+(written on the reset edge and seen by the core side before it can find the
+FIFO empty), the new flops on ungated clocks without special resets for
+scan, ``c_open`` as the only new crossing, from a flop, listed and
+constrained, F3's enables, and nothing else changed but ``scen_tx_last``
+reading 0 while the port is closed and idle.

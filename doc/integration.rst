@@ -12,12 +12,80 @@ derivation of the sizes below in :doc:`floorplan`.
 
 Sign-off figures on this page come from the release run of commit
 ``120fd50`` (``make signoff RELEASE=1`` from a clean checkout, recorded in
-``runs/release-1.0.rst``), and those of releases 1.1 and 1.2 from their
+``runs/release-1.0.rst``), and those of releases 1.1 to 1.4 from their
 release runs (``runs/release-1.1.rst``, ``runs/release-1.2.rst``,
-``runs/release-1.3.rst``). Release 1.0's layouts equal those of the runs recorded in
+``runs/release-1.3.rst``, ``runs/release-1.4.rst``). Release 1.0's layouts equal those of the runs recorded in
 ``runs/signoff-final.rst``, whose figures are in ``runs/signoff.csv``. Pin
 places and sizes are read from the routed top (``build/esu/6_final.def``)
 and the two abstracts.
+
+Release 1.4
+-----------
+
+Release 1.4 respins the top with the link's reset rules of
+:doc:`specification` (reset rules of release 1.4) and gives both levels spare
+cells. The top ``esu4`` is synthesized and laid out anew on release 1.0's
+floorplan around eight copies of the partition ``esu_beam3``, which is
+release 1.3's partition laid out anew with spare cells under its own cell
+name. For a chip team:
+
+* The chip gets new GDS and views but no new interface. The top's abstract
+  ``handoff/esu4/esu.lef`` equals release 1.0's but for its header lines
+  (``make LEVEL=esu4 eco-abstract``), and ``handoff/esu_beam3/esu_beam3.lef``
+  equals ``esu_beam.lef`` but for its header and the cell name (``make
+  LEVEL=esu_beam3 partition-abstract``). Sign-off's ``frozen`` check holds
+  both levels' ports, pins, pin order and outline to release 1.3's.
+* The partition's GDS is ``build/esu_beam3/6_final.gds``, which the top's GDS
+  merges. Its views and the top's are in ``handoff/esu_beam3/`` and
+  ``handoff/esu4/`` (abstract, Liberty at SS, TT and FF, constraints of both
+  modes, Vt census and the list of spare cells).
+* After a core reset the scenario ports open only once the core side is
+  open, 111 to 114 ``core_clk`` cycles after the pin rises in simulation
+  (43 to 46 in releases 1.2 and 1.3), still within the bound of 128 cycles
+  after the later reset pin's rise. No command that the scenario side
+  accepted is lost to a scenario reset alone. After ``core_rst_n`` falls,
+  ``scen_rx_ready`` can stay high for at most 16.3 ns, and commands taken
+  then are discarded with the core reset, as before.
+* While the port is closed and no response word is offered,
+  ``scen_tx_last`` is 0. Release 1.3 kept the last word's value there.
+* The erratum of releases 1.0 and 1.1 (below) and its reset sequence are not
+  needed from release 1.2 on. Release 1.4 still needs both reset pins low
+  while the clocks start (:doc:`design_review`, F1), and its four-state rule
+  assumes a host that keeps ``scen_rx_valid`` low and ``scen_tx_ready`` high
+  until the link first opens (R3).
+* The scan chains keep their number, clocks and polarity. Their lengths are
+  12,024, 11,878, 11,731 and 999 flops (release 1.3: 12,024, 11,877, 11,729
+  and 996), since the respun link has new registers and the top is
+  stitched anew. The scan flush runs them at these lengths. The spare flops
+  are on no chain.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels contain groups of spare cells for metal-only ECOs, listed by
+instance, cell and place in ``handoff/esu_beam3/esu_beam3_spares.txt`` and
+``handoff/esu4/esu_spares.txt`` and described in :doc:`floorplan` (spare
+cells). Every cell of the partition has a group within 20 um, and every cell
+of the top's own regions one within 30 um.
+
+A metal-only change can rewire existing cells, take a spare's inputs off its
+tie and connect it into a cone (AO22 with an inverter serves as a 2:1
+multiplexer), add a register on the clock of its region with a spare flop
+(its clock is already on a leaf of the tree), gate a clock with a spare
+``ICGx1`` (the skew must then be checked), use a group's tie cells as
+constants, and buffer a new net with the spare buffer.
+
+A base-layer change is needed when a patch needs more or other cells than
+the groups in reach hold (a wide multiplexer, an adder, more than one
+register per group), a stronger or faster cell (LVT, a larger size) or a
+resized cell, a register with a reset (``SDFHx1`` has none) or on a clock
+that its region's spares do not carry, a new register on a scan chain and
+covered by test, more hold delay than the spare buffers give, or a change of
+a macro, pin or partition outline. The groups within 30 um of the registers
+that releases 1.1 and 1.2 changed hold fewer gates than those ECOs used
+(``runs/release-1.4-respin.rst``), so ECOs of that size would still need a
+base-layer change, unless written by hand far smaller than synthesis made
+them.
 
 Release 1.3
 -----------

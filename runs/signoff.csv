@@ -32,6 +32,23 @@ esu3,setup_slack_ns,0.077864
 esu3,synth_cells,17795
 esu3,timed_endpoints,24395
 esu3,wire_length_um,197522
+esu4,bench_active_targets,40
+esu4,bench_beam_msps,900.1
+esu4,bench_cycles,12700
+esu4,bench_relock_samples,294
+esu4,cell_area_um2,3217.81
+esu4,core_area_um2,110115
+esu4,die_area_um2,111555
+esu4,excepted_endpoints,744
+esu4,exceptions,19
+esu4,hold_slack_ns,0.008011
+esu4,max_delays_ns,11.111
+esu4,period_ns,1.111
+esu4,power_mw,169.662
+esu4,setup_slack_ns,0.093512
+esu4,synth_cells,17783
+esu4,timed_endpoints,24425
+esu4,wire_length_um,205452
 esu_beam,bench_active_targets,40
 esu_beam,bench_beam_msps,900.1
 esu_beam,bench_cycles,12700
@@ -64,6 +81,23 @@ esu_beam2,setup_slack_ns,0.045858
 esu_beam2,synth_cells,28134
 esu_beam2,timed_endpoints,20536
 esu_beam2,wire_length_um,148948
+esu_beam3,bench_active_targets,40
+esu_beam3,bench_beam_msps,900.1
+esu_beam3,bench_cycles,12700
+esu_beam3,bench_relock_samples,294
+esu_beam3,cell_area_um2,3867.75
+esu_beam3,core_area_um2,10154
+esu_beam3,die_area_um2,10620.4
+esu_beam3,excepted_endpoints,0
+esu_beam3,exceptions,1
+esu_beam3,hold_slack_ns,0.009608
+esu_beam3,logic_power_mw,7.569
+esu_beam3,period_ns,1.111
+esu_beam3,power_mw,20.0923
+esu_beam3,setup_slack_ns,0.084351
+esu_beam3,synth_cells,28134
+esu_beam3,timed_endpoints,20536
+esu_beam3,wire_length_um,149415
 esu_eco,bench_active_targets,40
 esu_eco,bench_beam_msps,900.1
 esu_eco,bench_cycles,12700

@@ -18,6 +18,8 @@ REGISTER = re.compile(r"^(ASYNC_)?(DFF|SDF|DHL|DLL)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REPAIR = re.compile(r"^(hold|rebuffer|split|remap|load_slew|clone)\d+$")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
+# spare cells for metal-only ECOs, inputs tied, outputs open
+SPARE = re.compile(r"^spare_\d+_")
 # the fakeram models (tb/fakeram_256x64.sv) read and write only while ce_in is high
 ENABLE_PIN = "ce_in"
 
@@ -228,6 +230,8 @@ def analyse(folder):
     for name, (cell, power) in table.items():
         if PHYSICAL.match(cell):
             groups[name] = "physical cells"
+        elif SPARE.match(name):
+            groups[name] = "spare cells"
         elif cell in macro_energy:
             groups[name] = f"macro {name}"
         elif cell.startswith("ICG"):
