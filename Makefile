@@ -378,6 +378,8 @@ run-pictures:
 	cp $(BUILD)/esu/6_final_small.png runs/esu_final.png
 	convert $(BUILD)/esu_beam/6_final_small.png -resize 50% -colors 64 runs/esu_beam_final.png
 	convert $(BUILD)/esu_beam2/6_final_small.png -resize 50% -colors 64 runs/esu_beam2_final.png
+	cp $(BUILD)/esu4/6_final_small.png runs/esu4_final.png
+	convert $(BUILD)/esu_beam3/6_final_small.png -resize 50% -colors 64 runs/esu_beam3_final.png
 
 # worst setup and hold at the link's registers on the slow view's parasitics
 .PHONY: link-timing
@@ -522,18 +524,15 @@ SIGNOFF_RUN = $(CALLER_ENV) signoff run
 # RELEASE=1 holds both levels to the release bars, with nothing open
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
-# what CI runs on every landing: function of every level, release 1.0's partition and the
-# partition under work through placement and their equivalence to the RTL, the early sign-off
-# and the floorplan checks, the lockstep test and the link sweeps
+# what CI runs on every landing: function of every level, coverage and mutants of the top
+# under work, the partition under work through placement and its equivalence to the RTL, the
+# early sign-off of both levels under work, the floorplan checks, the lockstep test and the
+# link sweeps
 ci:
 	python3 -m unittest -q model.test_esu_model
 	python3 -m model.cases > /dev/null
 	git diff --exit-code --stat -- tests/cases
-	$(SIGNOFF_RUN) signoff/esu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
-	$(LEVEL_MAKE) LEVEL=esu_beam place census check-floorplan equivalence
-	$(SIGNOFF_RUN) signoff/esu_beam.toml --early $(BUILD)/esu_beam/3_place.def --out $(BUILD)/signoff/ci-esu_beam-early
-	$(LEVEL_MAKE) LEVEL=esu synth
-	$(SIGNOFF_RUN) signoff/esu.toml --early $(BUILD)/esu/1_synth.v --out $(BUILD)/signoff/ci-esu-early
+	$(SIGNOFF_RUN) signoff/esu.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function
 	$(LEVEL_MAKE) LEVEL=esu_eco eco-source
 	$(SIGNOFF_RUN) signoff/esu_eco.toml --only lock,design --out $(BUILD)/signoff/ci-esu_eco-function
 	$(LEVEL_MAKE) LEVEL=esu_eco2 eco2-source
@@ -543,7 +542,7 @@ ci:
 	$(LEVEL_MAKE) LEVEL=esu_beam3 eco4-source
 	cd $(BUILD)/eco4/src && python3 -m unittest -q model.test_esu_model
 	$(SIGNOFF_RUN) signoff/esu_beam3.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_beam3-function
-	$(SIGNOFF_RUN) signoff/esu4.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu4-function
+	$(SIGNOFF_RUN) signoff/esu4.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-esu4-function
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep-esu_beam3
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/link_sweep/link_sweep.mk link-sweeps
 	$(LEVEL_MAKE) LEVEL=esu_beam3 place census check-floorplan spare-fault equivalence

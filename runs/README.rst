@@ -49,6 +49,12 @@ partitions swapped, inputs long     esu3      ECO        +0.063 n/a    +0.010  n
 partitions swapped (PASS)           esu3      sign-off   +0.078 0      +0.009  0         0     3,098        ``power-revision.rst``
 release 1.3, partition 1.3 (PASS)   esu_beam2 sign-off   +0.046 0      +0.011  0         0     3,821        ``release-1.3.rst``
 release 1.3, top 1.3 (PASS)         esu3      sign-off   +0.078 0      +0.009  0         0     3,098        ``release-1.3.rst``
+respin, partition without spares    esu_beam3 sign-off   +0.046 0      +0.011  0         0     3,821        ``release-1.4-respin.rst``
+respin, top, link not yet changed   esu4      sign-off   +0.091 0      +0.010  0         0     3,069        ``release-1.4-respin.rst``
+respin, top spares in clock lane    esu4      final      +0.056 0      +0.010  0         n/a   n/a          ``release-1.4-respin.rst``
+respin, region rule on any overlap  esu4      placement  n/a    n/a    n/a     n/a       n/a   n/a          ``release-1.4-respin.rst``
+respin, partition (PASS)            esu_beam3 sign-off   +0.084 0      +0.010  0         0     3,868        ``release-1.4-respin.rst``
+respin, top (PASS)                  esu4      sign-off   +0.094 0      +0.008  0         0     3,218        ``release-1.4-respin.rst``
 =================================== ========= ========== ====== ====== ======= ========= ===== ============ ==============================
 
 Overflow at the top's global route is the count of over-full edges against

@@ -38,9 +38,11 @@ name = "shift"
 sdc = ["constraints/esu.sdc"]
 
 # Release 1.3's partition, which the frozen start places, is read with its
-# own abstract and timing views; esu4 does not place it.
+# own abstract and timing views; esu4 does not place it. Its RTL is
+# esu_beam3's under another name, which the model wraps.
 [[macro]]
 name = "esu_beam2"
+model = ["tb/esu_beam2_model.sv"]
 lef = "build/esu_beam2/views/esu_beam2.lef"
 lib = { slow = "build/esu_beam2/views/esu_beam2_ss.lib", typical = "build/esu_beam2/views/esu_beam2_tt.lib", fast = "build/esu_beam2/views/esu_beam2_ff.lib" }
 
