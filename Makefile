@@ -580,6 +580,7 @@ signoff:
 	$(LEVEL_MAKE) LEVEL=esu4 all scan-flush reset-sim reset-sim-netlist
 	$(SIGNOFF_RUN) signoff/esu4.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu4
 	$(LEVEL_MAKE) LEVEL=esu4 flat-timing check-floorplan spare-fault spare-reach eco-abstract power-groups
+	$(CALLER_ENV) $(MAKE) -f tests/formal/formal.mk prove-handshake-1.4
 
 # power by instance group against the release before, from both sign-off
 # runs' power reports; four broken copies of a report must each fail

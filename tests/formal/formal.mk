@@ -46,3 +46,38 @@ prove-handshake:
 	  --work $(HANDSHAKE_DIR)/release-1.2
 	$(HANDSHAKE) --rtl build/eco2/src/rtl --task bound --clocks specified --bound 96 --expect fail \
 	  --work $(HANDSHAKE_DIR)/release-1.2-bound-96
+
+# Release 1.4's rules for the resets that follow the first handshake (F2 to
+# F4 of doc/specification.rst), proved at the specified clocks beside release
+# 1.2's rule and bound. Release 1.3's RTL must fail the review's case of each
+# rule, and F4's closing time must fail one step inside the harness's own
+# latency of 19 steps, which shows that the assertions can fail. Every run has
+# a folder of its own and a time limit. F2's proof, the longest, runs beside
+# the others on a second thread.
+HANDSHAKE_CLOSE_STEPS := 24
+HANDSHAKE_SHORT_BOUND := 112
+HANDSHAKE_SECONDS ?= 900
+HANDSHAKE_14 := $(HANDSHAKE) --rtl build/eco4/src/rtl --seconds $(HANDSHAKE_SECONDS)
+
+.PHONY: prove-handshake-1.4 handshake-1.4-f2 handshake-1.4-checks
+prove-handshake-1.4:
+	$(MAKE) eco3-source eco4-source
+	$(MAKE) -f tests/formal/formal.mk -j2 handshake-1.4-f2 handshake-1.4-checks
+
+handshake-1.4-f2:
+	$(HANDSHAKE_14) --task f2 --clocks specified --expect pass --work $(HANDSHAKE_DIR)/release-1.4-f2
+
+handshake-1.4-checks:
+	for task in case-f2 case-f3 case-f4; do \
+	  $(HANDSHAKE) --rtl build/eco3/src/rtl --task $$task --clocks specified --expect fail \
+	    --work $(HANDSHAKE_DIR)/release-1.3-$$task || exit 1; \
+	done
+	$(HANDSHAKE_14) --task safety --expect pass --work $(HANDSHAKE_DIR)/release-1.4-safety
+	$(HANDSHAKE_14) --task f3 --clocks specified --expect pass --work $(HANDSHAKE_DIR)/release-1.4-f3
+	$(HANDSHAKE_14) --task f4 --clocks specified --close-steps $(HANDSHAKE_CLOSE_STEPS) --expect pass \
+	  --work $(HANDSHAKE_DIR)/release-1.4-f4
+	$(HANDSHAKE_14) --task f4 --clocks specified --close-steps 18 --expect fail --work $(HANDSHAKE_DIR)/release-1.4-f4-close-18
+	$(HANDSHAKE_14) --task rise --clocks specified --expect pass --work $(HANDSHAKE_DIR)/release-1.4-rise
+	$(HANDSHAKE_14) --task bound --clocks specified --bound $(HANDSHAKE_BOUND) --expect pass --work $(HANDSHAKE_DIR)/release-1.4-bound
+	$(HANDSHAKE_14) --task bound --clocks specified --bound $(HANDSHAKE_SHORT_BOUND) --expect fail \
+	  --work $(HANDSHAKE_DIR)/release-1.4-bound-$(HANDSHAKE_SHORT_BOUND)

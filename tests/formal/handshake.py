@@ -7,13 +7,19 @@ bound: from every state of that set the link opens within --bound edges, by a
 bounded model check of 2 * bound + 6 steps, which covers them at the
 specified clocks.
 case: the failing case of the design review, by bounded model check.
+f2, f3, f4: release 1.4's rules for the resets after the first handshake, at
+the specified clocks, by PDR.
+case-f2, case-f3, case-f4: the review's cases of F2, F3 and F4's short low,
+by bounded model check from power-up.
 
 --expect pass needs a proof (or, for case, no failure in the bound);
 --expect fail needs a counterexample. Anything else fails: an error, a
 time-out or an undecided engine.
 """
 import argparse
+import os
 import re
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -27,6 +33,10 @@ TRACE_SIGNALS = [
     "core_pointer_clear", "scen_pointer_clear", "take_enable", "respond_enable",
     "u_command_fifo.write_binary", "u_command_fifo.read_binary", "command_empty", "handshake_done",
 ]
+RULE_SIGNALS = ["scen_port_open", "command_read", "response_write", "unread", "request_low", "core_window",
+                "fall_steps"]
+RULE_TASKS = ["f2", "f3", "f4", "case-f2", "case-f3", "case-f4"]
+CASE_DEPTH = {"case": 160, "case-f2": 420, "case-f3": 260, "case-f4": 340}
 
 # registers that the rise lemma and the bound check read, on the flattened design
 PROBES = [
@@ -47,6 +57,7 @@ PROBES = [
     ("probe_response_read_binary", "u_response_fifo.read_binary"),
     ("probe_response_read_gray", "u_response_fifo.read_gray"),
 ]
+PROBES_CORE_OPEN = [("probe_core_open", "u_link_core_control.core_open")]
 
 # harness registers that start free in the bound check, constrained by the set
 FREE_AT_RISE = ["core_started", "scen_started", "core_idle", "scen_idle", "core_rst_n", "scen_rst_n",
@@ -67,26 +78,43 @@ def sby_config(options, rtl):
     defines = []
     if "core_pointers_zero" in (rtl / "link_scen_control.sv").read_text():
         defines.append("-DPOINTER_CHECK")
+    if "core_open" in (rtl / "link_core_control.sv").read_text():
+        defines.append("-DCORE_OPEN")
     if options.clocks == "specified":
         defines.append("-DSPECIFIED_CLOCKS")
     if options.task == "case":
-        defines.append("-DFAILING_CASE")
+        defines += ["-DFAILING_CASE", "-DSYNC_SETTLED"]
+    if options.task in RULE_TASKS:
+        defines += ["-DRESETS_AGAIN", f"-DCHECK_{options.task[-2:].upper()}"]
+    if options.task.startswith("case-"):
+        defines += ["-DREVIEW_CASE", "-DSYNC_SETTLED"]
     if options.task in ("rise", "bound"):
         defines += ["-DFROM_RISE", "-DRISE_LEMMA" if options.task == "rise" else "-DFROM_RISE_CHECK"]
+    probes = PROBES + (PROBES_CORE_OPEN if "-DCORE_OPEN" in defines else [])
+    counts = ""
+    for name in ("START_COUNT", "STEADY_COUNT"):
+        found = re.search(rf"{name}\s*=\s*\d*'d(\d+)", (rtl / "link_core_control.sv").read_text())
+        if found:
+            counts += f"-set {name} {found.group(1)} "
     defines = " ".join(defines)
+    depth = options.depth or CASE_DEPTH.get(options.task)
     if options.task == "case":
-        mode = f"mode bmc\ndepth {options.depth}"
+        mode = f"mode bmc\ndepth {depth}"
         engine = "smtbmc yices"
         init = "flatten\n" + "".join(f"setattr -set init {value} w:{wire}\n" for value, wire in CASE_INIT)
+    elif options.task.startswith("case-"):
+        mode = f"mode bmc\ndepth {depth}"
+        engine = "smtbmc yices"
+        init = ""
     elif options.task == "bound":
         mode = f"mode bmc\ndepth {2 * options.bound + 6}"
         engine = "smtbmc yices"
-        init = ("flatten\n" + "".join(f"connect -set {probe} {wire}\n" for probe, wire in PROBES)
+        init = ("flatten\n" + "".join(f"connect -set {probe} {wire}\n" for probe, wire in probes)
                 + "".join(f"setattr -unset init w:{wire}\n" for wire in FREE_AT_RISE))
     else:
         mode = "mode prove"
         engine = "abc pdr"
-        init = ("flatten\n" + "".join(f"connect -set {probe} {wire}\n" for probe, wire in PROBES)
+        init = ("flatten\n" + "".join(f"connect -set {probe} {wire}\n" for probe, wire in probes)
                 if options.task == "rise" else "")
     files = [HERE / "handshake_formal.sv", HERE / "sync_meta.sv"] + [rtl / name for name in RTL_FILES]
     return f"""[options]
@@ -99,17 +127,18 @@ multiclock on
 [script]
 read -formal {defines} handshake_formal.sv sync_meta.sv
 read -sv {defines} {" ".join(RTL_FILES)}
-chparam -set BOUND {options.bound} handshake_formal
+chparam -set BOUND {options.bound} -set CLOSE_STEPS {options.close_steps} {counts} handshake_formal
 prep -top handshake_formal
 {init}
 [files]
 """ + "".join(f"{path}\n" for path in files)
 
 
-def trace_table(vcd):
-    """Rows of the chosen signals at each rising core_clk edge of a VCD trace."""
+def trace_table(vcd, rules):
+    """Rows of the chosen signals at each rising core_clk edge of a VCD trace, by step."""
     codes, scope, values, rows = {}, [], {}, []
-    wanted = ["core_clk"] + TRACE_SIGNALS
+    signals = TRACE_SIGNALS + (RULE_SIGNALS if rules else [])
+    wanted = ["core_clk"] + signals
     previous_clock = "0"
     for line in vcd.read_text().splitlines():
         words = line.split()
@@ -135,13 +164,13 @@ def trace_table(vcd):
             bits, code = words[0][1:], words[1]
             for signal in codes.get(code, []):
                 values[signal] = str(int(bits, 2)) if set(bits) <= set("01") else bits
-    header = "time  " + " ".join(signal.split(".")[-1][:12].rjust(12) for signal in TRACE_SIGNALS)
+    header = "step  " + " ".join(signal.split(".")[-1][:12].rjust(12) for signal in signals)
     lines = [header]
     last = None
     for time, row in rows:
-        text = " ".join(row.get(signal, "?").rjust(12) for signal in TRACE_SIGNALS)
+        text = " ".join(row.get(signal, "?").rjust(12) for signal in signals)
         if text != last:
-            lines.append(f"{time:<5} {text}")
+            lines.append(f"{time // 10:<5} {text}")
         last = text
     return "\n".join(lines)
 
@@ -149,27 +178,33 @@ def trace_table(vcd):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", type=Path, required=True)
-    parser.add_argument("--task", choices=["safety", "rise", "bound", "case"], required=True)
+    parser.add_argument("--task", choices=["safety", "rise", "bound", "case"] + RULE_TASKS, required=True)
     parser.add_argument("--expect", choices=["pass", "fail"], required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--bound", type=int, default=255, help="core_clk edges after the later reset")
     parser.add_argument("--clocks", choices=["free", "specified"], default="free",
                         help="free: either clock up to three times the other's rate; specified: scen_clk two to three core_clk periods")
-    parser.add_argument("--depth", type=int, default=160, help="steps of the bounded check")
+    parser.add_argument("--depth", type=int, help="steps of a case's bounded check")
+    parser.add_argument("--close-steps", type=int, default=24,
+                        help="F4: steps after the core pin's fall from which scen_clk cycles must be closed")
     parser.add_argument("--seconds", type=int, default=3600)
     options = parser.parse_args()
+    if options.task in RULE_TASKS and options.clocks != "specified":
+        parser.error(f"{options.task} holds at the specified clocks only (--clocks specified)")
 
     name = options.task if options.clocks == "free" else f"{options.task}_{options.clocks}"
     options.work.mkdir(parents=True, exist_ok=True)
     config = options.work / f"{name}.sby"
     config.write_text(sby_config(options, options.rtl.resolve()))
     log = options.work / f"{name}.log"
+    # sby runs in a session of its own, so that a time-out also stops its solvers
+    run = subprocess.Popen(["sby", "-f", config.name], cwd=options.work, stdout=subprocess.PIPE,
+                           stderr=subprocess.STDOUT, text=True, start_new_session=True)
     try:
-        run = subprocess.run(["sby", "-f", config.name], cwd=options.work, capture_output=True, text=True,
-                             timeout=options.seconds)
-        output = run.stdout + run.stderr
-    except subprocess.TimeoutExpired as expired:
-        output = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        output, _ = run.communicate(timeout=options.seconds)
+    except subprocess.TimeoutExpired:
+        os.killpg(run.pid, signal.SIGTERM)
+        output, _ = run.communicate()
         output += f"\nhandshake: no answer in {options.seconds} s\n"
     log.write_text(output)
 
@@ -180,7 +215,7 @@ def main():
 
     trace = sorted((options.work / name).glob("engine_*/trace*.vcd"))
     if status == "FAIL" and trace:
-        table = trace_table(trace[0])
+        table = trace_table(trace[0], options.task in RULE_TASKS)
         (options.work / f"{name}_trace.txt").write_text(table + "\n")
         print(table)
 

@@ -5,7 +5,10 @@
 // executor are free within the enables that the controllers give them.
 module handshake_formal #(
   parameter int TOGGLE = 3,
-  parameter int BOUND = 255
+  parameter int BOUND = 255,
+  parameter int CLOSE_STEPS = 24,
+  parameter int START_COUNT = 31,
+  parameter int STEADY_COUNT = 31
 );
 
   // clocks
@@ -49,6 +52,26 @@ module handshake_formal #(
   logic [2:0] core_reset_edges = 3'd0;
   logic [2:0] scen_reset_edges = 3'd0;
 
+`ifdef RESETS_AGAIN
+  // A pin that is high may fall again at any step. Its edges are counted
+  // afresh from the first edge that samples it low, and it rises after its
+  // minimum number of them.
+  (* anyseq *) logic core_assert, scen_assert;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) core_reset_edges <= 3'd0;
+    else if (core_reset_edges != 3'd7) core_reset_edges <= core_reset_edges + 3'd1;
+  end
+  always_ff @(posedge scen_clk) begin
+    if (scen_rst_n) scen_reset_edges <= 3'd0;
+    else if (scen_reset_edges != 3'd7) scen_reset_edges <= scen_reset_edges + 3'd1;
+  end
+
+  always @($global_clock) begin
+    core_rst_n <= core_rst_n ? !core_assert : core_release && core_reset_edges >= 3'd4;
+    scen_rst_n <= scen_rst_n ? !scen_assert : scen_release && scen_reset_edges >= 3'd3;
+  end
+`else
   always_ff @(posedge core_clk) begin
     if (core_reset_edges != 3'd7) core_reset_edges <= core_reset_edges + 3'd1;
   end
@@ -60,6 +83,7 @@ module handshake_formal #(
     core_rst_n <= core_rst_n || (core_release && core_reset_edges >= 3'd4);
     scen_rst_n <= scen_rst_n || (scen_release && scen_reset_edges >= 3'd3);
   end
+`endif
 
 `ifdef FAILING_CASE
   // The failing case of the design review: the scenario side powers up in
@@ -79,7 +103,7 @@ module handshake_formal #(
 
   // the design
   logic core_rst_sync_n, scen_rst_sync_n;
-  logic core_request, scen_request, scen_acknowledge;
+  logic core_request, scen_request, scen_acknowledge, core_open;
   logic take_enable, respond_enable, core_pointer_clear;
   logic scen_port_open, scen_port_open_next, scen_pointer_clear;
   logic command_write, command_read, command_empty;
@@ -98,6 +122,9 @@ module handshake_formal #(
 `ifdef POINTER_CHECK
     .core_pointers_zero (command_reader_zero && response_writer_zero),
 `endif
+`ifdef CORE_OPEN
+    .core_open        (core_open),
+`endif
     .scen_request     (scen_request),
     .scen_acknowledge (scen_acknowledge),
     .port_open        (scen_port_open),
@@ -113,6 +140,9 @@ module handshake_formal #(
     .command_empty    (command_empty),
     .executor_idle    (executor_idle),
     .core_request     (core_request),
+`ifdef CORE_OPEN
+    .core_open        (core_open),
+`endif
     .take_enable      (take_enable),
     .respond_enable   (respond_enable),
     .pointer_clear    (core_pointer_clear)
@@ -182,6 +212,7 @@ module handshake_formal #(
 `ifdef FROM_RISE_CHECK
       assume (!take_enable || handshake_done);
       assume (!respond_enable || handshake_done);
+`elsif RESETS_AGAIN
 `else
       take_safe: assert (!take_enable || handshake_done);
       respond_safe: assert (!respond_enable || handshake_done);
@@ -205,7 +236,14 @@ module handshake_formal #(
   // edges. The probes are connected to the controllers' and FIFOs' registers
   // by the proof script after flattening.
   logic [2:0] probe_core_state;
+`ifdef CORE_OPEN
+  logic [6:0] probe_core_count;
+  logic probe_core_open;
+`else
   logic [4:0] probe_core_count;
+  logic probe_core_open;
+  assign probe_core_open = 1'b0;
+`endif
   logic probe_core_seen, probe_core_stage1, probe_core_stage2;
   logic [1:0] probe_scen_state;
   logic probe_scen_stage1, probe_scen_stage2;
@@ -215,7 +253,8 @@ module handshake_formal #(
   logic core_reset_state, scen_reset_state, core_pointers_cleared, scen_pointers_cleared;
   logic core_held, scen_held, core_later, scen_later, core_consistent, scen_consistent, rise_state;
 
-  assign core_reset_state = probe_core_state == 3'd0 && core_request && !probe_core_seen && probe_core_count == 5'd0;
+  assign core_reset_state = probe_core_state == 3'd0 && core_request && !probe_core_seen && probe_core_count == '0 &&
+                            !probe_core_open;
   assign scen_reset_state = probe_scen_state == 2'd0 && scen_request && !scen_acknowledge;
   assign core_pointers_cleared = probe_command_read_binary == 4'd0 && probe_command_read_gray == 4'd0 &&
                                  probe_response_write_binary == 4'd0 && probe_response_write_gray == 4'd0;
@@ -231,10 +270,19 @@ module handshake_formal #(
                       (!scenario_cleared || scen_pointers_cleared);
 
   // the side that left reset first, while the other was in reset
+  // from release 1.4 the acknowledge raises the request too
   assign core_consistent = probe_core_state <= 3'd2 && (probe_core_state == 3'd2 ? !core_request : core_request) &&
-                           (probe_core_state == 3'd0 || core_cleared) && (!core_cleared || core_pointers_cleared);
+                           probe_core_count <= (probe_core_state == 3'd2 ? STEADY_COUNT : START_COUNT) &&
+                           !probe_core_open && (probe_core_state == 3'd0 || core_cleared) &&
+                           (!core_cleared || core_pointers_cleared);
+`ifdef CORE_OPEN
+  assign scen_consistent = (probe_scen_state == 2'd0 ? scen_request && !scen_acknowledge :
+                            probe_scen_state == 2'd3 ? !scen_request && !scen_acknowledge :
+                            scen_request && scen_acknowledge) &&
+`else
   assign scen_consistent = (probe_scen_state == 2'd0 ? scen_request && !scen_acknowledge :
                             probe_scen_state == 2'd3 ? !scen_request && !scen_acknowledge : scen_acknowledge) &&
+`endif
                            (probe_scen_state == 2'd0 || scenario_cleared) && (!scenario_cleared || scen_pointers_cleared);
 
   assign rise_state = core_reset_acted && scen_reset_acted && core_held && scen_held &&
@@ -262,5 +310,162 @@ module handshake_formal #(
   end
 `endif
 
+`ifdef RESETS_AGAIN
+  // Rules for the resets after the first handshake. Each monitor below
+  // changes on the step before a clock's edge with the values that the
+  // design's registers sample on that edge.
+  logic core_edge, scen_edge, core_side_open;
+  assign core_edge = !core_clk && core_started && core_toggle;
+  assign scen_edge = !scen_clk && scen_started && scen_toggle;
+  assign core_side_open = respond_enable && core_rst_sync_n;
+
+  // The rules hold once the link has been open with both pins high. Before
+  // that the pins keep release 1.2's single rise.
+  logic link_up = 1'b0;
+  always @($global_clock) begin
+    if (handshake_done && core_side_open && scen_port_open && core_rst_n && scen_rst_n) link_up <= 1'b1;
+  end
+  always @* begin
+    if (!link_up) assume (!core_assert && !scen_assert);
+  end
+
+  // F3: closed from the edge on which the core reset acts until it opens
+  logic core_closed = 1'b0;
+  always @($global_clock) begin
+    if (core_edge && !core_rst_sync_n) core_closed <= 1'b1;
+    else if (core_edge && core_side_open) core_closed <= 1'b0;
+  end
+
+`ifdef CHECK_F3
+  always @* begin
+    if (link_up && (!core_rst_sync_n || (core_closed && !core_side_open))) begin
+      f3_take: assert (!command_read);
+      f3_respond: assert (!response_write);
+    end
+  end
+`endif
+
+  // F2: words written since the last completed handshake and not yet read,
+  // and whether a core reset has acted since that handshake
+  logic command_written, command_taken, handshake_clear;
+  logic [3:0] unread = 4'd0;
+  logic core_reset_since_clear = 1'b0;
+  assign command_written = scen_edge && command_write;
+  assign command_taken = core_edge && command_read;
+  assign handshake_clear = core_edge && core_pointer_clear && core_rst_sync_n;
+
+  always @($global_clock) begin
+    if (handshake_clear) begin
+      unread <= {3'd0, command_written};
+      core_reset_since_clear <= 1'b0;
+    end else begin
+      unread <= unread + {3'd0, command_written} - {3'd0, command_taken};
+      if (core_edge && !core_rst_sync_n) core_reset_since_clear <= 1'b1;
+    end
+  end
+
+`ifdef CHECK_F2
+  // a word written on the clearing edge itself is lost too
+  always @* begin
+    if (link_up && !core_reset_since_clear && scen_edge && scen_pointer_clear) begin
+      f2_kept: assert (unread + {3'd0, command_written} == {3'd0, command_taken});
+    end
+  end
+`endif
+
+  // F4, short low: length of c_req's latest low run in core_clk cycles,
+  // counted at the edge that ends each low cycle
+  logic [2:0] request_low = 3'd0;
+  logic request_was_high = 1'b1;
+  logic port_was_open = 1'b0;
+  always @($global_clock) begin
+    if (core_edge) begin
+      request_was_high <= core_request;
+      if (!core_request) request_low <= request_was_high ? 3'd1 : request_low + {2'd0, request_low != 3'd7};
+    end
+    if (scen_edge) port_was_open <= scen_port_open;
+  end
+
+  // F4, closing time: steps since the latest core pin fall once the link
+  // is up, until the core side has opened again after that fall's reset
+  // acted. A cycle is late when it starts more than CLOSE_STEPS steps after
+  // the fall.
+`ifdef CORE_OPEN
+  logic core_reopened;
+  assign core_reopened = core_open;
+`else
+  logic core_reopened;
+  assign core_reopened = core_side_open;
+`endif
+  logic core_window = 1'b0;
+  logic core_window_acted = 1'b0;
+  logic late_cycle = 1'b0;
+  logic [5:0] fall_steps = 6'd0;
+
+  always @($global_clock) begin
+    fall_steps <= fall_steps + {5'd0, fall_steps != 6'h3f};
+    if (link_up && core_rst_n && core_assert) begin
+      core_window <= 1'b1;
+      core_window_acted <= 1'b0;
+      fall_steps <= 6'd0;
+    end else if (core_edge && !core_rst_sync_n) begin
+      core_window_acted <= 1'b1;
+    end else if (core_window_acted && core_reopened) begin
+      core_window <= 1'b0;
+    end
+    if (scen_edge) late_cycle <= core_window && fall_steps >= CLOSE_STEPS;
+  end
+
+`ifdef CHECK_F4
+  always @* begin
+    if (link_up && scen_port_open && !port_was_open) f4_short_low: assert (request_low >= 3'd5);
+`ifndef REVIEW_CASE
+    if (core_window && late_cycle) f4_closed: assert (!scen_port_open);
+`endif
+  end
+`endif
+`endif
+
+`ifdef REVIEW_CASE
+  // The review's cases of release 1.3. Both clocks run from the start with
+  // core_clk three times as fast, both resets fall together and rise at their
+  // minimum lengths, and no synchronizer bit resolves late. Once the link is
+  // up the core pin falls, and for F2 and F4 a second pin falls after it.
+  // F2 takes the scenario pin while the core side is still closed after the
+  // handshake with a word in the command FIFO, written (as the receiver
+  // does) only while the scenario reset is high. F3 takes the core pin while
+  // the core side is open with a word in the command FIFO. F4 takes the core
+  // pin again while c_req is still high, so that a c_req dropped on one of
+  // the next two edges stays low for one or two cycles.
+  logic [1:0] phase = 2'd0;
+  logic [1:0] core_falls = 2'd0;
+  logic scen_fell = 1'b0;
+  always @($global_clock) begin
+    phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
+    if (core_rst_n && core_assert && core_falls != 2'd3) core_falls <= core_falls + 2'd1;
+    if (scen_rst_n && scen_assert) scen_fell <= 1'b1;
+  end
+  always @* begin
+    assume (core_start && scen_start);
+    assume (core_toggle);
+    assume (scen_toggle == (phase == 2'd2));
+    assume (core_release && scen_release);
+    if (!scen_rst_sync_n) assume (!receiver_writes);
+    if (core_assert) assume (link_up);
+`ifdef CHECK_F2
+    if (core_falls != 2'd0) assume (!core_assert);
+    if (scen_fell) assume (!scen_assert);
+    if (scen_assert) assume (core_falls == 2'd1 && !core_side_open && command_level != 4'd0);
+`elsif CHECK_F3
+    assume (!scen_assert);
+    if (core_falls != 2'd0) assume (!core_assert);
+    if (core_assert) assume (take_enable && !command_empty);
+`else
+    assume (!scen_assert);
+    if (core_falls == 2'd2) assume (!core_assert);
+    if (core_assert && core_falls == 2'd1) assume (core_request && !core_edge);
+`endif
+  end
+`endif
 
 endmodule

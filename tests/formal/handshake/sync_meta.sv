@@ -9,7 +9,7 @@ module synchronizer #(
   output logic [WIDTH-1:0] sync_out
 );
 
-`ifdef FAILING_CASE
+`ifdef SYNC_SETTLED
   logic [WIDTH-1:0] resolve_old = '0;
 `else
   (* anyseq *) logic [WIDTH-1:0] resolve_old;
