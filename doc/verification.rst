@@ -528,9 +528,11 @@ together                     pass         pass         pass         pass
 ============================ ============ ============ ============ ============
 
 Release 1.3's netlists are the final netlists of ``esu3`` and ``esu_beam2``.
-Release 1.4's column is the synthesized top (``1_synth.v``, without scan
-chains) around the final netlist of ``esu_beam3``, made only for this check.
-The final netlist of ``esu4`` is still to be run. On release 1.3's netlist
+Release 1.4's column was first run on a synthesized top without scan chains
+around the final netlist of ``esu_beam3``. ``make LEVEL=esu4
+reset-sim-netlist``, part of ``make signoff``, runs the eleven required
+orders on the final netlists of ``esu4`` and ``esu_beam3``, and all pass
+(``runs/release-1.4-respin.rst``); ``scen_fall_after=70`` is not in that set. On release 1.3's netlist
 ``scen_rx_ready``, ``scen_tx_valid`` and ``scen_tx_last`` stay unknown in the
 failing orders, and the run ends with::
 
@@ -542,6 +544,192 @@ limit and is not required. Release 1.3's RTL fails it in the same way.
 
 The eleven required orders take 43 s on release 1.3's final netlists and
 18 s on release 1.4's synthesized netlist with four threads, 2 to 10 s each.
+
+Handshake proof of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make -f tests/formal/formal.mk prove-handshake-1.4`` proves the reset
+rules of release 1.4 (:doc:`specification`, reset rules of release 1.4) on
+the copy with the four patches (``build/eco4/src``), re-proves release 1.2's
+rule and bound on it, and runs the design review's cases on release 1.3's
+copy (``build/eco3/src``), where they must fail. It is part of
+``make signoff`` and uses two threads, F2's proof on one and the other runs
+in a row on the other. ``make -f tests/formal/formal.mk
+prove-handshake`` keeps release 1.2's runs on releases 1.1 and 1.2, which
+still pass with the extended harness.
+
+The harness is release 1.2's (``tests/formal/handshake/handshake_formal.sv``)
+with later resets, the new crossing and a monitor for each rule. A reset pin that is high may fall again at any step once
+the link is up, and it rises again after its minimum number of its own clock
+edges with the pin low (four of ``core_clk``, three of ``scen_clk``). The link
+is up once both pins are high, the handshake is done, the core side is open
+(``respond_enable`` with the core's synchronized reset high) and the scenario
+port is open. Before that each pin rises once, as in release 1.2's proof. The
+controllers' new port ``core_open`` is connected where the RTL has it. The
+rule tasks run at the specified clocks only, where ``core_clk`` toggles on
+every step once started and ``scen_clk`` every two or three steps.
+
+The receiver is a free writer. It writes one word in a ``scen_clk`` cycle in
+which ``port_open`` is high and the FIFO holds fewer than eight words. One
+word stands for one complete command, because the receiver writes one entry
+per packet, on the edge after the packet's last word, and only in a cycle with
+``port_open`` high (an accepted word needs ``scen_rx_ready``, which follows
+``port_open_next`` a cycle later, and ``write_pending`` is not set on a
+closing edge). The harness writer may also write on the edge where the
+scenario reset acts, as the receiver of release 1.4 does for a packet
+completed on the edge before. The executor takes and responds freely within
+``take_enable`` and ``respond_enable``, as ``command_executor.sv`` does.
+
+Rules
+'''''
+
+===== ================ ============================================================
+rule  assertion        claim, once the link is up
+===== ================ ============================================================
+F2    ``f2_kept``      on every ``scen_clk`` edge on which the scenario side
+                       clears its write pointer, while no core reset has acted
+                       since the core side last cleared its pointers, every word
+                       written since that clear has been read. A word written on
+                       the clearing edge counts as lost.
+F3    ``f3_take``,     in every cycle in which the core's synchronized reset is
+      ``f3_respond``   low, and from then until the core side is open with its
+                       reset high, no word is read from the command FIFO and none
+                       is written into the response FIFO
+F4    ``f4_short_low`` when ``port_open`` rises, the latest low run of ``c_req``
+                       (still going or ended) has lasted at least five
+                       ``core_clk`` cycles
+F4    ``f4_closed``    after each ``core_rst_n`` fall, ``port_open`` is low in every
+                       ``scen_clk`` cycle that starts 25 or more steps after the
+                       latest fall, until ``core_open`` is high again after that
+                       fall's reset has acted
+===== ================ ============================================================
+
+``port_open`` stands for ``scen_rx_ready``, which is ``ready && rst_n`` with
+``ready`` registered from ``port_open_next`` like ``port_open`` itself, so it
+is never high when ``port_open`` is low.
+
+The window of F4 in steps
+'''''''''''''''''''''''''
+
+The specification's limit is N = 14.1 ns after the fall. A step is half a
+``core_clk`` period (0.556 ns), so N is 25.4 steps. A real ``scen_clk`` edge
+lies on the step grid within one step, so every cycle that starts more than
+N after the fall starts 25 or more steps after it in the harness, and the
+assertion checks all of those (``--close-steps 24``). For another N the
+value is N / 0.556 ns rounded down, less one.
+
+In the harness the core reset acts on the third ``core_clk`` edge after the
+fall, at most 6 steps later, where ``core_open`` falls and ``c_req`` rises.
+The first stage of ``u_core_open_sync`` takes the new value on the next
+``scen_clk`` edge, or on the one after if the value changed in the step of
+that edge and the stage resolves to the old value, so at most 7 steps later. The
+second stage follows one ``scen_clk`` period (at most 6 steps) later, and from
+its edge ``port_open_next`` is low, so the last cycle with ``port_open`` high
+starts at most 6 + 7 + 6 = 19 steps after the fall. The proof confirms this
+figure: with ``--close-steps 18`` (cycles from 19 steps on) it fails with a
+cycle that starts 19 steps after the fall. The harness samples the reset pin
+without a late first stage, which the specification's N counts as one more
+``core_clk`` cycle (2 steps), so the harness's latency with it is 21 steps,
+within the 24 checked.
+
+A port that opens inside N of the latest fall is allowed. The proof found
+one such case in release 1.4's RTL, which the design review lists. After a
+core reset the handshake reaches WAIT_RELEASE, and the scenario side waits
+released, with its port closed, for ``core_open``. The core pin falls again
+two ``core_clk`` edges before the 16-cycle count ends. On the next edge the
+core side enters OPEN and raises ``core_open``, and on the edge after that its
+reset acts, so ``core_open`` is high for one cycle. The scenario side samples
+it and opens its port for one ``scen_clk`` cycle 13 steps (about 7 ns) after
+the fall, with ``c_req`` already high again. A command taken in that cycle is
+discarded by the handshake that follows.
+
+Cases of the design review on release 1.3
+'''''''''''''''''''''''''''''''''''''''''
+
+The cases run a bounded model check from power-up with both clocks running
+from the start (``scen_clk`` three ``core_clk`` periods), both resets falling
+together and rising at their minimum lengths, no synchronizer bit resolving
+late, and traffic as the harness allows. Once the link is up one or two pins
+fall again as the case says. On release 1.3's RTL each must fail, and these
+failures are also the check that the rules' assertions can fail and that the
+harness reaches the states in which they are checked.
+
+======== ======== ======== ==================================================
+case     depth    fails at what the counterexample shows
+======== ======== ======== ==================================================
+case-f2  420      step 374 The link is up and a core reset runs a new
+                           handshake. The core side clears and drops ``c_req``
+                           and the scenario side opens and takes a word while
+                           the core side waits its 32 cycles. The scenario pin
+                           falls, its reset raises ``s_req``, the core side
+                           requests again after 32 cycles without opening, and
+                           the scenario side clears its write pointer with the
+                           word unread.
+case-f3  260      step 174 The link is open with a word in the command FIFO
+                           when the core pin falls. On the edge where the
+                           synchronized reset is low the core side is still in
+                           OPEN, ``take_enable`` is high and the executor takes
+                           the word.
+case-f4  340      step 267 After a first core reset, the second handshake
+                           reaches DROP_REQUEST. The core pin falls while
+                           ``c_req`` is still high, ``c_req`` drops and the reset
+                           acts one cycle later, so ``c_req`` is low for two
+                           cycles. The scenario side sees the low, releases and
+                           opens its port.
+======== ======== ======== ==================================================
+
+Runs
+''''
+
+The target runs each task in a folder of its own under
+``build/formal/handshake``, with a time limit of 900 s a task
+(``HANDSHAKE_SECONDS``). A run passes only with the expected answer: a proof
+for ``--expect pass`` (for a bounded check, no failure within its depth) and
+a counterexample with its trace for ``--expect fail``. An error, a time-out or
+an undecided engine fails the target. The times below were taken one task at
+a time on a shared machine.
+
+============ ===== =============== ======== ======= ===================================
+task         RTL   engine          expected time    result
+============ ===== =============== ======== ======= ===================================
+case-f2      1.3   BMC, 420 steps  fail     83 s    ``f2_kept`` fails at step 374
+case-f3      1.3   BMC, 260 steps  fail     8 s     ``f3_take`` fails at step 174
+case-f4      1.3   BMC, 340 steps  fail     16 s    ``f4_short_low`` fails at step 267
+safety       1.4   PDR             pass     171 s   proved
+f3           1.4   PDR             pass     1 s     proved
+f4           1.4   PDR             pass     37 s    proved
+f4, 18 steps 1.4   PDR             fail     85 s    ``f4_closed`` fails at step 257, a
+                                                    cycle 19 steps after the fall
+rise         1.4   PDR             pass     12 s    proved
+bound 128    1.4   BMC, 262 steps  pass     251 s   no failure
+bound 112    1.4   BMC, 230 steps  fail     20 s    ``opens`` fails at step 225
+f2           1.4   PDR             pass     900 s   no answer (time limit)
+============ ===== =============== ======== ======= ===================================
+
+Without F2 the runs take 11.4 minutes in a row. F2's proof is not yet
+complete. PDR gave no answer in runs of 15 to 40 minutes (frames 100 to 130),
+also with ABC's signal correspondence, localization abstraction or CTG
+handling first, and from the link-open state, so the target fails on it at
+its time limit after the other runs have passed. The case of F2 fails on
+release 1.3 as it should, and no counterexample to F2 was found on release
+1.4.
+
+What the proof leaves out
+'''''''''''''''''''''''''
+
+* Packets. The receiver's parser, the transmitter and the executor's own
+  state are free within their enables. A packet whose last word is taken on
+  the edge where a core-side close begins is dropped by the receiver without
+  being written. The proof does not see it, and a core reset discards it in
+  any case.
+* Resets during the power-up handshake. A pin falls again only once the link
+  is up, as release 1.2's proof keeps each pin to one rise.
+* Other clock ratios. The rule tasks run with ``scen_clk`` periods of two to
+  three ``core_clk`` periods.
+* The late first stage of the reset synchronizers, which the harness does not
+  model (the margin of F4 covers it), and the path delays of the crossings.
+  The harness checks the N of 14.1 ns that the specification gives for ideal
+  wires. N = 16.3 ns with the path delays is left to the layout's timing.
 
 Not checked
 ^^^^^^^^^^^
