@@ -290,8 +290,12 @@ both earlier ECOs, and it has a grid of its own at 23 um.
      - 368 of 368
      - 650 of 650
 
-In an earlier top build, legalization moved one group 9.7 um in the center channel, whose west part
-(x 40 to 130 um) is full. The step then added one group after legalization to restore the reach.
+In the east strip a group goes inside the output registers' region of its
+rows and joins its members (``SPARE_REGIONS``), so that the 2.16 um clock
+lane beside the regions stays free for the leaf buffers of the output
+registers. Legalized into that lane, the groups pushed the leaves out and the
+output registers came 64 ps late at SS, past the port skew bound
+(``runs/release-1.4-respin.rst``).
 
 The four scen_clk spare flops are in the north half of the west region, beside the link receiver and
 transmitter. Each spare flop is on the same clock as its nearest working flop. The check verifies this,
