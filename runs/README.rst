@@ -79,6 +79,21 @@ mutants, top                                29 of 30 and 20 of 20 caught, one mo
                                             proved equivalent by the check itself
 mutants, partition                          27 of 30 and 17 of 20 caught
 planted fault: no list clearing             six runs fail (false echoes), as required
+release 1.4: bench on ``esu4``'s RTL        all 12 pass
+release 1.4: mutants, top / partition       96.7% and 100% (control) / 93.3% and 85.0%;
+                                            top survivor 24 is release 1.0's top 23
+                                            (a lane gate's reset inverted) under a new
+                                            number, proved for 1.0's RTL only
+release 1.4: F2 sweep, 1,200 runs           no command lost; release 1.3 loses 2,015 in
+                                            672 runs (``doc/verification.rst``)
+release 1.4: F4 sweep, 282 runs             no command lost, no opening on a short
+                                            ``c_req`` low; release 1.3 loses 15
+release 1.4: four-state, 11 orders          pass on ``esu4``'s final netlist; release
+                                            1.3's fails the late core and scenario pins
+release 1.4: handshake proof                F3, F4, safety, rise and bound 128 proved on
+                                            1.4, the review's cases fail on 1.3; F2
+                                            undecided (``doc/verification.rst``)
+release 1.4: lockstep ``esu_beam3``         0 mismatches against release 1.0's partition
 =========================================== ============================================
 
 Surviving mutants
