@@ -587,10 +587,10 @@ Rules
 rule  assertion        claim, once the link is up
 ===== ================ ============================================================
 F2    ``f2_kept``      on every ``scen_clk`` edge on which the scenario side
-                       clears its write pointer, while no core reset has acted
-                       since the core side last cleared its pointers, every word
-                       written since that clear has been read. A word written on
-                       the clearing edge counts as lost.
+                       clears its pointers, while no core reset has acted since
+                       the core side last cleared its pointers, the command FIFO
+                       holds no unread word. A word written on the clearing edge
+                       counts as lost.
 F3    ``f3_take``,     in every cycle in which the core's synchronized reset is
       ``f3_respond``   low, and from then until the core side is open with its
                        reset high, no word is read from the command FIFO and none
@@ -643,6 +643,92 @@ it and opens its port for one ``scen_clk`` cycle 13 steps (about 7 ns) after
 the fall, with ``c_req`` already high again. A command taken in that cycle is
 discarded by the handshake that follows.
 
+F2's proof
+''''''''''
+
+The handshake clears both pointers of the command FIFO, the core side's read
+pointer when it leaves WAIT_ACKNOWLEDGE and the scenario side's write pointer
+for as long as its acknowledge lasts. F2 is checked against the FIFO's own
+pointers. The proof script connects ``u_command_fifo.write_binary`` and
+``u_command_fifo.read_binary`` to the harness after flattening, and
+``unread`` is the write pointer less the read pointer. A scenario-side clear
+leaves the read pointer as it is until the core side clears too, so from that
+edge the read pointer is counted from its value on the clearing edge
+(``read_start``, zero again at the core side's clear). ``f2_kept`` requires
+``unread`` to be zero on every ``scen_clk`` edge on which the scenario side
+clears its pointers, once the link is up and while no core reset has acted
+since the core side's last clear. A word written on the clearing edge counts
+as lost, and a word read on the same step counts as read.
+
+This is the rule's claim at every clear that the rule covers. A word that the
+scenario side accepts after the last completed handshake stays between the
+two pointers until the core side reads it or a scenario-side clear discards
+it, so a clear under F2's condition that discards it finds ``unread`` above
+zero. Apart from ``read_start``, which is taken from the read pointer itself,
+the monitor keeps no state, so it does not depend on the values that the FIFO
+and the controllers power up with.
+
+An earlier monitor counted the words written less those taken since the core
+side's clear. It needed a lemma that the count equals the pointers' difference
+before the link is up, and PDR gave no answer on that lemma in runs of up to 1200 s. The
+count also includes a word that a scenario-side clear has already discarded
+before the link is up, which no clear in F2's scope has discarded (see below).
+
+
+PDR gives no answer on ``f2_kept`` alone, so the proof is split into lemmas.
+Each is an assertion in the harness, proved by a task of its own
+(``f2-open`` to ``f2-drained``) that assumes only the lemmas above it in the
+table. The task ``f2`` then proves ``f2_kept`` with all of them assumed. A
+lemma that holds on every run of the harness removes no run when it is
+assumed, so the chain proves F2 in the unchanged harness. Gray is checked from
+power-up, the others under the same condition as ``f2_kept``. The lemmas also
+read the core side's state and the FIFO's Gray pointers, connected in the same
+way.
+
+========= ===================================================================
+lemma     claim
+========= ===================================================================
+open      a word is written into the command FIFO only once the core side
+          has been in OPEN since its clear, and never on the clearing edge
+closed    no word is written once the core side has left OPEN after opening
+gray      each Gray pointer of the command FIFO matches its binary pointer
+          once its side has cleared it, and the link is up only after a
+          completed handshake
+zero      from the core side's clear until it opens, both pointers and
+          ``read_start`` are zero
+quiet     in OPEN and DRAIN ``c_req`` is low, the scenario side keeps its
+          pointers and ``read_start`` is zero
+synced    in DRAIN after opening, the core side's synchronized write pointer
+          equals the write pointer
+drained   a drain that ends (DRAIN, FIFO empty, executor idle) leaves
+          ``unread`` at zero
+========= ===================================================================
+
+With these lemmas a scenario-side clear under F2's condition comes either
+before the core side has opened, when the FIFO is empty and no word has been
+written, or after the drain that the scenario reset starts. That drain ends
+only with every word read, and no word is written after it.
+
+
+F2 leaves out:
+
+
+* Words discarded before the link is first up. A scenario-side clear before
+  the link is up is outside F2, and a word that it discards is not missing at
+  any later clear in F2's scope. The proof of the earlier monitor found such
+  a case at power-up. ``scen_clk`` starts after the core side's 74-cycle wait,
+  the core side clears on an acknowledge that the scenario side powered up
+  with, the scenario side writes a word from its power-up state, and its reset
+  synchronizer, also powered up unknown, releases the reset for one cycle after
+  the reset has acted, in which cycle the scenario side clears its pointers.
+  No other rule checks these words.
+* Counts of 16 or more. ``unread`` has the pointers' four bits. The writer
+  stops at eight words, so a larger count cannot arise, but the proof does not
+  check this separately.
+* The limits of the other rules: free packets, one rise of each pin before the
+  link is up, ``scen_clk`` periods of two to three ``core_clk`` periods, and
+  no late first stage in the reset synchronizers.
+
 Cases of the design review on release 1.3
 '''''''''''''''''''''''''''''''''''''''''
 
@@ -686,33 +772,31 @@ The target runs each task in a folder of its own under
 (``HANDSHAKE_SECONDS``). A run passes only with the expected answer: a proof
 for ``--expect pass`` (for a bounded check, no failure within its depth) and
 a counterexample with its trace for ``--expect fail``. An error, a time-out or
-an undecided engine fails the target. The times below were taken one task at
-a time on a shared machine.
+an undecided engine fails the target.
 
-============ ===== =============== ======== ======= ===================================
-task         RTL   engine          expected time    result
-============ ===== =============== ======== ======= ===================================
-case-f2      1.3   BMC, 420 steps  fail     83 s    ``f2_kept`` fails at step 374
-case-f3      1.3   BMC, 260 steps  fail     8 s     ``f3_take`` fails at step 174
-case-f4      1.3   BMC, 340 steps  fail     16 s    ``f4_short_low`` fails at step 267
-safety       1.4   PDR             pass     171 s   proved
-f3           1.4   PDR             pass     1 s     proved
-f4           1.4   PDR             pass     37 s    proved
-f4, 18 steps 1.4   PDR             fail     85 s    ``f4_closed`` fails at step 257, a
-                                                    cycle 19 steps after the fall
-rise         1.4   PDR             pass     12 s    proved
-bound 128    1.4   BMC, 262 steps  pass     251 s   no failure
-bound 112    1.4   BMC, 230 steps  fail     20 s    ``opens`` fails at step 225
-f2           1.4   PDR             pass     900 s   no answer (time limit)
-============ ===== =============== ======== ======= ===================================
+================ ===== =============== ======== ====== ===================================
+task             RTL   engine          expected time   result
+================ ===== =============== ======== ====== ===================================
+case-f2          1.3   BMC, 420 steps  fail     85 s   ``f2_kept`` fails at step 374
+case-f3          1.3   BMC, 260 steps  fail     8 s    ``f3_take`` fails at step 174
+case-f4          1.3   BMC, 340 steps  fail     15 s   ``f4_short_low`` fails at step 267
+safety           1.4   PDR             pass     96 s   proved
+f3               1.4   PDR             pass     1 s    proved
+f4               1.4   PDR             pass     31 s   proved
+f4, 18 steps     1.4   PDR             fail     91 s   ``f4_closed`` fails at step 249, a
+                                                       cycle 19 steps after the fall
+rise             1.4   PDR             pass     11 s   proved
+bound 128        1.4   BMC, 262 steps  pass     255 s  no failure
+bound 112        1.4   BMC, 230 steps  fail     18 s   ``opens`` fails at step 225
+f2-open to       1.4   PDR             pass     199 s  proved, 108 s the longest
+f2-drained
+f2               1.4   PDR             pass     20 s   proved, all lemmas assumed
+================ ===== =============== ======== ====== ===================================
 
-Without F2 the runs take 11.4 minutes in a row. F2's proof is not yet
-complete. PDR gave no answer in runs of 15 to 40 minutes (frames 100 to 130),
-also with ABC's signal correspondence, localization abstraction or CTG
-handling first, and from the link-open state, so the target fails on it at
-its time limit after the other runs have passed. The case of F2 fails on
-release 1.3 as it should, and no counterexample to F2 was found on release
-1.4.
+The times were taken in one run of both parts on two threads, with other
+heavy jobs on the machine. The whole run took 10.3 minutes, F2's part 3.8
+minutes of it. The longest task takes less than a third of the 900 s limit
+(``HANDSHAKE_SECONDS``).
 
 What the proof leaves out
 '''''''''''''''''''''''''

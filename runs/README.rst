@@ -90,9 +90,9 @@ release 1.4: F4 sweep, 282 runs             no command lost, no opening on a sho
                                             ``c_req`` low; release 1.3 loses 15
 release 1.4: four-state, 11 orders          pass on ``esu4``'s final netlist; release
                                             1.3's fails the late core and scenario pins
-release 1.4: handshake proof                F3, F4, safety, rise and bound 128 proved on
-                                            1.4, the review's cases fail on 1.3; F2
-                                            undecided (``doc/verification.rst``)
+release 1.4: handshake proof                F2 (seven lemmas), F3, F4, safety, rise and
+                                            bound 128 proved on 1.4, the review's cases
+                                            fail on 1.3 (``doc/verification.rst``)
 release 1.4: lockstep ``esu_beam3``         0 mismatches against release 1.0's partition
 =========================================== ============================================
 

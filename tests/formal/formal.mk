@@ -52,7 +52,7 @@ prove-handshake:
 # 1.2's rule and bound. Release 1.3's RTL must fail the review's case of each
 # rule, and F4's closing time must fail one step inside the harness's own
 # latency of 19 steps, which shows that the assertions can fail. Every run has
-# a folder of its own and a time limit. F2's proof, the longest, runs beside
+# a folder of its own and a time limit. F2's lemmas and proof run beside
 # the others on a second thread.
 HANDSHAKE_CLOSE_STEPS := 24
 HANDSHAKE_SHORT_BOUND := 112
@@ -64,7 +64,15 @@ prove-handshake-1.4:
 	$(MAKE) eco3-source eco4-source
 	$(MAKE) -f tests/formal/formal.mk -j2 handshake-1.4-f2 handshake-1.4-checks
 
+# F2 in steps: each lemma is proved in the same harness, assuming only the
+# lemmas listed before it, and F2's proof assumes them all
+HANDSHAKE_F2_LEMMAS := open closed gray zero quiet synced drained
+
 handshake-1.4-f2:
+	for lemma in $(HANDSHAKE_F2_LEMMAS); do \
+	  $(HANDSHAKE_14) --task f2-$$lemma --clocks specified --expect pass \
+	    --work $(HANDSHAKE_DIR)/release-1.4-f2-$$lemma || exit 1; \
+	done
 	$(HANDSHAKE_14) --task f2 --clocks specified --expect pass --work $(HANDSHAKE_DIR)/release-1.4-f2
 
 handshake-1.4-checks:

@@ -8,7 +8,8 @@ bounded model check of 2 * bound + 6 steps, which covers them at the
 specified clocks.
 case: the failing case of the design review, by bounded model check.
 f2, f3, f4: release 1.4's rules for the resets after the first handshake, at
-the specified clocks, by PDR.
+the specified clocks, by PDR. f2 assumes F2's lemmas, which the tasks f2-open
+to f2-drained prove in the order of F2_LEMMAS, each assuming those before it.
 case-f2, case-f3, case-f4: the review's cases of F2, F3 and F4's short low,
 by bounded model check from power-up.
 
@@ -36,6 +37,9 @@ TRACE_SIGNALS = [
 RULE_SIGNALS = ["scen_port_open", "command_read", "response_write", "unread", "request_low", "core_window",
                 "fall_steps"]
 RULE_TASKS = ["f2", "f3", "f4", "case-f2", "case-f3", "case-f4"]
+# F2's lemmas in the order of their proofs: each assumes those before it
+F2_LEMMAS = ["open", "closed", "gray", "zero", "quiet", "synced", "drained"]
+F2_LEMMA_TASKS = [f"f2-{lemma}" for lemma in F2_LEMMAS]
 CASE_DEPTH = {"case": 160, "case-f2": 420, "case-f3": 260, "case-f4": 340}
 
 # registers that the rise lemma and the bound check read, on the flattened design
@@ -58,6 +62,18 @@ PROBES = [
     ("probe_response_read_gray", "u_response_fifo.read_gray"),
 ]
 PROBES_CORE_OPEN = [("probe_core_open", "u_link_core_control.core_open")]
+
+# registers that F2's monitor reads, and those that its lemmas read too
+F2_MONITOR_PROBES = [
+    ("probe_command_write_binary", "u_command_fifo.write_binary"),
+    ("probe_command_read_binary", "u_command_fifo.read_binary"),
+]
+F2_PROBES = [
+    ("probe_core_state", "u_link_core_control.state"),
+    ("probe_command_write_gray", "u_command_fifo.write_gray"),
+    ("probe_command_write_gray_synced", "u_command_fifo.write_gray_synced"),
+    ("probe_command_read_gray", "u_command_fifo.read_gray"),
+]
 
 # harness registers that start free in the bound check, constrained by the set
 FREE_AT_RISE = ["core_started", "scen_started", "core_idle", "scen_idle", "core_rst_n", "scen_rst_n",
@@ -86,6 +102,13 @@ def sby_config(options, rtl):
         defines += ["-DFAILING_CASE", "-DSYNC_SETTLED"]
     if options.task in RULE_TASKS:
         defines += ["-DRESETS_AGAIN", f"-DCHECK_{options.task[-2:].upper()}"]
+    if options.task in ("f2", "case-f2") or options.task in F2_LEMMA_TASKS:
+        defines.append("-DF2_MONITOR")
+    if options.task == "f2" or options.task in F2_LEMMA_TASKS:
+        proved = F2_LEMMAS.index(options.task[3:]) if options.task in F2_LEMMA_TASKS else len(F2_LEMMAS)
+        defines += ["-DF2_LEMMAS"] + [f"-DF2_ASSUME_{lemma.upper()}" for lemma in F2_LEMMAS[:proved]]
+        if options.task in F2_LEMMA_TASKS:
+            defines += ["-DRESETS_AGAIN", f"-DF2_PROVE_{options.task[3:].upper()}"]
     if options.task.startswith("case-"):
         defines += ["-DREVIEW_CASE", "-DSYNC_SETTLED"]
     if options.task in ("rise", "bound"):
@@ -105,7 +128,8 @@ def sby_config(options, rtl):
     elif options.task.startswith("case-"):
         mode = f"mode bmc\ndepth {depth}"
         engine = "smtbmc yices"
-        init = ""
+        init = ("flatten\n" + "".join(f"connect -set {probe} {wire}\n" for probe, wire in F2_MONITOR_PROBES)
+                if options.task == "case-f2" else "")
     elif options.task == "bound":
         mode = f"mode bmc\ndepth {2 * options.bound + 6}"
         engine = "smtbmc yices"
@@ -116,6 +140,9 @@ def sby_config(options, rtl):
         engine = "abc pdr"
         init = ("flatten\n" + "".join(f"connect -set {probe} {wire}\n" for probe, wire in probes)
                 if options.task == "rise" else "")
+        if "-DF2_LEMMAS" in defines:
+            init = "flatten\n" + "".join(f"connect -set {probe} {wire}\n"
+                                          for probe, wire in F2_MONITOR_PROBES + F2_PROBES)
     files = [HERE / "handshake_formal.sv", HERE / "sync_meta.sv"] + [rtl / name for name in RTL_FILES]
     return f"""[options]
 {mode}
@@ -178,7 +205,7 @@ def trace_table(vcd, rules):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", type=Path, required=True)
-    parser.add_argument("--task", choices=["safety", "rise", "bound", "case"] + RULE_TASKS, required=True)
+    parser.add_argument("--task", choices=["safety", "rise", "bound", "case"] + RULE_TASKS + F2_LEMMA_TASKS, required=True)
     parser.add_argument("--expect", choices=["pass", "fail"], required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--bound", type=int, default=255, help="core_clk edges after the later reset")
@@ -189,7 +216,7 @@ def main():
                         help="F4: steps after the core pin's fall from which scen_clk cycles must be closed")
     parser.add_argument("--seconds", type=int, default=3600)
     options = parser.parse_args()
-    if options.task in RULE_TASKS and options.clocks != "specified":
+    if (options.task in RULE_TASKS or options.task in F2_LEMMA_TASKS) and options.clocks != "specified":
         parser.error(f"{options.task} holds at the specified clocks only (--clocks specified)")
 
     name = options.task if options.clocks == "free" else f"{options.task}_{options.clocks}"
@@ -215,7 +242,7 @@ def main():
 
     trace = sorted((options.work / name).glob("engine_*/trace*.vcd"))
     if status == "FAIL" and trace:
-        table = trace_table(trace[0], options.task in RULE_TASKS)
+        table = trace_table(trace[0], options.task in RULE_TASKS or options.task in F2_LEMMA_TASKS)
         (options.work / f"{name}_trace.txt").write_text(table + "\n")
         print(table)
 

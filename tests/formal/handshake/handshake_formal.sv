@@ -345,29 +345,134 @@ module handshake_formal #(
   end
 `endif
 
-  // F2: words written since the last completed handshake and not yet read,
-  // and whether a core reset has acted since that handshake
-  logic command_written, command_taken, handshake_clear;
-  logic [3:0] unread = 4'd0;
+  // F2: the words that the command FIFO holds, from its own pointers, and
+  // whether a core reset has acted since the core side last cleared its
+  // pointers. A scenario-side clear leaves the read pointer as it is until
+  // the core side clears, so from that edge reads count from read_start.
+`ifdef F2_MONITOR
+  (* keep *) logic [3:0] probe_command_write_binary, probe_command_read_binary;
+  logic command_written, command_taken, handshake_clear, scen_clear;
+  logic [3:0] unread;
+  logic [3:0] read_start = 4'd0;
   logic core_reset_since_clear = 1'b0;
   assign command_written = scen_edge && command_write;
   assign command_taken = core_edge && command_read;
   assign handshake_clear = core_edge && core_pointer_clear && core_rst_sync_n;
+  assign scen_clear = scen_edge && scen_pointer_clear;
+  assign unread = probe_command_write_binary - (probe_command_read_binary - read_start);
 
   always @($global_clock) begin
     if (handshake_clear) begin
-      unread <= {3'd0, command_written};
+      read_start <= 4'd0;
       core_reset_since_clear <= 1'b0;
     end else begin
-      unread <= unread + {3'd0, command_written} - {3'd0, command_taken};
+      if (scen_clear) read_start <= probe_command_read_binary + {3'd0, command_taken};
       if (core_edge && !core_rst_sync_n) core_reset_since_clear <= 1'b1;
     end
   end
+`endif
+
+`ifdef F2_LEMMAS
+  // F2's lemmas. Each is proved by a task of its own that assumes only the
+  // lemmas before it, and the F2 task assumes them all.
+  (* keep *) logic [2:0] probe_core_state;
+  (* keep *) logic [3:0] probe_command_write_gray, probe_command_write_gray_synced, probe_command_read_gray;
+  logic core_opened = 1'b0;
+  logic core_side_waits, core_side_used, drain_ends;
+  logic lemma_open, lemma_closed, lemma_gray, lemma_zero, lemma_quiet, lemma_synced, lemma_drained;
+
+  always @($global_clock) begin
+    if (handshake_clear) core_opened <= 1'b0;
+    else if (core_edge && core_side_open) core_opened <= 1'b1;
+  end
+
+  // (a) a word is written only once the core side has opened since the clear
+  assign lemma_open = !command_written || (core_opened && !handshake_clear);
+
+  // (b) and none once it has left OPEN
+  assign lemma_closed = !command_written || !core_opened || !core_rst_sync_n || probe_core_state == 3'd3;
+
+  // (c) each Gray pointer matches its binary pointer once its side has
+  // cleared it, stated so that the lemma is inductive
+  logic scen_ever_cleared = 1'b0;
+  logic core_ever_cleared = 1'b0;
+  always_ff @(posedge scen_clk) begin
+    if (scen_reset_acted && scen_rst_sync_n && scen_pointer_clear) scen_ever_cleared <= 1'b1;
+  end
+  always_ff @(posedge core_clk) begin
+    if (core_reset_acted && core_rst_sync_n && core_pointer_clear) core_ever_cleared <= 1'b1;
+  end
+
+  assign lemma_gray = (!scen_ever_cleared ||
+                       probe_command_write_gray == (probe_command_write_binary ^ (probe_command_write_binary >> 1))) &&
+                      (!core_ever_cleared ||
+                       probe_command_read_gray == (probe_command_read_binary ^ (probe_command_read_binary >> 1))) &&
+                      (!scenario_cleared || scen_ever_cleared) && (!core_cleared || core_ever_cleared) &&
+                      (!handshake_done || (scen_ever_cleared && core_ever_cleared)) && (!link_up || handshake_done);
+
+  // (d) from the clear until the core side opens, its pointers stay zero
+  assign core_side_waits = core_rst_sync_n && !core_opened && probe_core_state <= 3'd2;
+  assign core_side_used = core_rst_sync_n && (probe_core_state == 3'd3 || probe_core_state == 3'd4);
+  assign lemma_zero = !core_side_waits ||
+                      (probe_command_write_binary == 4'd0 && probe_command_read_binary == 4'd0 && read_start == 4'd0);
+
+  // (e) in OPEN and DRAIN the request is low and the scenario side keeps
+  // its pointers
+  assign lemma_quiet = !core_side_used || (!core_request && !scen_pointer_clear && read_start == 4'd0);
+
+  // (f) in DRAIN the core side sees the write pointer as it is
+  assign lemma_synced = !(core_rst_sync_n && core_opened && probe_core_state == 3'd4) ||
+                        probe_command_write_gray_synced == probe_command_write_gray;
+
+  // (g) the drain ends with every word read
+  assign drain_ends = core_edge && core_rst_sync_n && probe_core_state == 3'd4 && command_empty && executor_idle;
+  assign lemma_drained = !drain_ends || unread == 4'd0;
+
+  always @* begin
+`ifdef F2_PROVE_GRAY
+    f2_gray: assert (lemma_gray);
+`elsif F2_ASSUME_GRAY
+    assume (lemma_gray);
+`endif
+    if (link_up && !core_reset_since_clear) begin
+`ifdef F2_PROVE_OPEN
+      f2_open: assert (lemma_open);
+`elsif F2_ASSUME_OPEN
+      assume (lemma_open);
+`endif
+`ifdef F2_PROVE_CLOSED
+      f2_closed: assert (lemma_closed);
+`elsif F2_ASSUME_CLOSED
+      assume (lemma_closed);
+`endif
+`ifdef F2_PROVE_ZERO
+      f2_zero: assert (lemma_zero);
+`elsif F2_ASSUME_ZERO
+      assume (lemma_zero);
+`endif
+`ifdef F2_PROVE_QUIET
+      f2_quiet: assert (lemma_quiet);
+`elsif F2_ASSUME_QUIET
+      assume (lemma_quiet);
+`endif
+`ifdef F2_PROVE_SYNCED
+      f2_synced: assert (lemma_synced);
+`elsif F2_ASSUME_SYNCED
+      assume (lemma_synced);
+`endif
+`ifdef F2_PROVE_DRAINED
+      f2_drained: assert (lemma_drained);
+`elsif F2_ASSUME_DRAINED
+      assume (lemma_drained);
+`endif
+    end
+  end
+`endif
 
 `ifdef CHECK_F2
   // a word written on the clearing edge itself is lost too
   always @* begin
-    if (link_up && !core_reset_since_clear && scen_edge && scen_pointer_clear) begin
+    if (link_up && !core_reset_since_clear && scen_clear) begin
       f2_kept: assert (unread + {3'd0, command_written} == {3'd0, command_taken});
     end
   end
