@@ -9,7 +9,10 @@ laid out anew on release 1.0's floorplan around eight copies of
 ``esu_beam3``, which is release 1.3's partition RTL laid out anew with spare
 cells under its own cell name. Its sign-off configurations are
 ``esu_beam3`` and ``esu4``, with the locked limits of ``esu_beam`` and
-``esu``. Its release run is recorded in ``runs/release-1.4.rst``.
+``esu``. Its release run, at commit ``ad97edb``, is recorded in
+``runs/release-1.4.rst``: all eight configurations gave SIGNOFF PASS, and
+every own check passed but the handshake proof, whose F2 property
+``7fc72d6`` proved after the run had started.
 
 What changed
 ------------
@@ -91,9 +94,9 @@ the level's name.
 Figures
 -------
 
-From the sign-off runs of the working build, which the release run repeats
-(``runs/release-1.4-respin.rst``; power figures are estimates on the SRAM
-views):
+From the release run, whose layouts equal the working build's
+(``runs/release-1.4.rst``, ``runs/release-1.4-respin.rst``; power figures are
+estimates on the SRAM views):
 
 ==================================== ==================== ====================
 figure                               ``esu_beam3``        ``esu4``
@@ -112,6 +115,10 @@ RVT share, final layout              77.9%                83.6%
 Known limits
 ------------
 
+* The release run at ``ad97edb`` failed its last step, the handshake proof,
+  on F2, which was undecided there. F2 is proved from ``7fc72d6`` on, and the
+  proof target passes from a clean clone, but the release run has not been
+  repeated with it.
 * F1 stays an integration rule: both reset pins low while the clocks start.
   The four-state rule covers a scenario pin falling up to 68 cycles after
   the core pin, about 63 of them by derivation (R2).

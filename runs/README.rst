@@ -55,6 +55,8 @@ respin, top spares in clock lane    esu4      final      +0.056 0      +0.010  0
 respin, region rule on any overlap  esu4      placement  n/a    n/a    n/a     n/a       n/a   n/a          ``release-1.4-respin.rst``
 respin, partition (PASS)            esu_beam3 sign-off   +0.084 0      +0.010  0         0     3,868        ``release-1.4-respin.rst``
 respin, top (PASS)                  esu4      sign-off   +0.094 0      +0.008  0         0     3,218        ``release-1.4-respin.rst``
+release 1.4, partition 1.4 (PASS)   esu_beam3 sign-off   +0.084 0      +0.010  0         0     3,868        ``release-1.4.rst``
+release 1.4, top 1.4 (PASS)         esu4      sign-off   +0.094 0      +0.008  0         0     3,218        ``release-1.4.rst``
 =================================== ========= ========== ====== ====== ======= ========= ===== ============ ==============================
 
 Overflow at the top's global route is the count of over-full edges against
