@@ -100,4 +100,5 @@ handshake proof                         at ``ad97edb`` F2 undecided (900 s), eve
 ======================================= ==================================================
 
 CI passed from a clean clone of ``b52efdb`` in 18.2 minutes, with the
-release run and the proofs on the same machine.
+release run and the proofs on the same machine, and from a clean clone of
+``ebb6b3f`` in 13.3 minutes.
