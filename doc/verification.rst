@@ -840,5 +840,7 @@ proof of the mutated partition against the original at every output. The
 proofs are in ``tests/formal`` and run with
 ``make -f tests/formal/formal.mk prove-survivors``, which fails on any proof
 that is not decided and also requires a control mutant to come out not
-equivalent. ``runs/README.rst`` lists the survivors of the last run with
+equivalent. ``prove-survivors-1.4`` runs the same proofs on release 1.4's
+partition RTL (``esu_beam3``), whose mutants check leaves the same
+survivors. ``runs/README.rst`` lists the survivors of the last run with
 their answers.

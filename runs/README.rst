@@ -84,8 +84,8 @@ planted fault: no list clearing             six runs fail (false echoes), as req
 release 1.4: bench on ``esu4``'s RTL        all 12 pass
 release 1.4: mutants, top / partition       96.7% and 100% (control) / 93.3% and 85.0%;
                                             top survivor 24 is release 1.0's top 23
-                                            (a lane gate's reset inverted) under a new
-                                            number, proved for 1.0's RTL only
+                                            (a lane gate's reset inverted); survivors
+                                            but 12 proved on 1.4's RTL (below)
 release 1.4: F2 sweep, 1,200 runs           no command lost; release 1.3 loses 2,015 in
                                             672 runs (``doc/verification.rst``)
 release 1.4: F4 sweep, 282 runs             no command lost, no opening on a short
@@ -275,3 +275,32 @@ Mutant 12 needs a lane that is active without a length at a delay count of
 65,535 samples and its length reaches the partition at least 24 cycles before
 a lane needs it, so the lane ends at t = 16*len, at most 2^20 - 16. Only a
 longer chirp shows it.
+
+Release 1.4's survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check of ``esu_beam3`` leaves partition mutants 10, 12, 97, 98
+and 103, and that of ``esu4`` top mutant 24, release 1.0's top 23 (the same
+lane gate's reset inverted). ``make -f tests/formal/formal.mk
+prove-survivors-1.4`` runs the proofs and controls above on ``esu_beam3``'s
+RTL in the copy with the four patches (``--design``, ``--top`` and ``--rtl``
+of ``tests/formal/prove.py``). Beside the release run at ``f867982``, with
+four proofs at a time:
+
+======================== ================================ ================================
+proof (mutant)           FORMAL_SECONDS 300               FORMAL_SECONDS 900
+======================== ================================ ================================
+``beam-98`` (98)         equivalent, 296 s                not run
+``beam-10`` (10)         equivalent, 1,351 s              not run
+``beam-97`` (97)         helper pair 10 undecided, fails  equivalent, 1,359 s
+``top-23`` (top 24)      helper pair 10 undecided, fails  equivalent, 1,599 s
+``beam-103`` (103)       equivalent, 403 s                not run
+control                  not equivalent, as required      not run
+``control-103``          relation broken, as required     not run
+``control-103-history``  not equivalent, as required      not run
+======================== ================================ ================================
+
+Every survivor of release 1.4 but mutant 12 (outside the specified chirp
+lengths, as above) is so proved equivalent on release 1.4's own RTL, and
+the target now runs at 900 s a check. The target as a whole has not been
+run at 900 s in one go; pair 10 remains the check with the least margin.

@@ -24,6 +24,24 @@ prove-beam-103:
 formal-control-103:
 	$(PROVE) control-103 control-103-history
 
+# The same proofs and controls on release 1.4's partition (esu_beam3, in the
+# copy with the four patches), whose mutants check leaves the same survivors:
+# the partition's 10, 97, 98 and 103 and the top's 24 (release 1.0's top 23)
+# (helper pair 10 of top-23 and beam-97 stayed undecided at 300 s beside
+# other runs, and was proved at 900 s)
+FORMAL_SECONDS_14 ?= 900
+SURVIVORS_14 := beam-98 beam-10 beam-97 top-23 control beam-103 control-103 control-103-history
+PROVE_14 := python3 tests/formal/prove.py --work $(FORMAL_DIR)/release-1.4 --seconds $(FORMAL_SECONDS_14) \
+  --design build/eco4/src/design.json --top esu_beam3 --rtl build/eco4/src/rtl
+
+.PHONY: prove-survivors-1.4 $(addprefix prove-1.4-,$(SURVIVORS_14))
+prove-survivors-1.4:
+	$(MAKE) eco4-source
+	$(MAKE) -f tests/formal/formal.mk -j4 $(addprefix prove-1.4-,$(SURVIVORS_14))
+
+$(addprefix prove-1.4-,$(SURVIVORS_14)): prove-1.4-%:
+	$(PROVE_14) $*
+
 # The link handshake's power-up rule (doc/specification.rst). Safety with
 # free clocks; the completion bound at the specified clocks in two parts: the
 # state at the later reset pin's rise lies in a stated set (PDR), and from

@@ -9,8 +9,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
+# the partition's sources; --design, --top and --rtl point them at a patched copy
 DESIGN = ROOT / "designs" / "esu_beam.json"
 TOP = "esu_beam"
+RTL = ROOT / "rtl"
 GATE = "ICGx1_ASAP7_75t_R"
 LANES = 5
 
@@ -46,7 +48,7 @@ def abc(commands, work, name, timeout):
 
 def build_base(work):
     files = [str(ROOT / f) for f in json.loads(DESIGN.read_text())["files"]]
-    yosys(f"""read_slang --top {TOP} --ignore-assertions -I{ROOT / 'rtl'} {HERE / 'cells.sv'} {' '.join(files)}
+    yosys(f"""read_slang --top {TOP} --ignore-assertions -I{RTL} {HERE / 'cells.sv'} {' '.join(files)}
 hierarchy -top {TOP}
 proc
 flatten
@@ -781,11 +783,16 @@ PROOFS = {
 
 
 def main():
+    global DESIGN, TOP, RTL
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "formal")
     parser.add_argument("--seconds", type=int, default=300)
+    parser.add_argument("--design", type=Path, default=DESIGN, help="file list (JSON, paths from the checkout)")
+    parser.add_argument("--top", default=TOP, help="the partition's module in those files")
+    parser.add_argument("--rtl", type=Path, default=RTL, help="include folder")
     options = parser.parse_args()
+    DESIGN, TOP, RTL = options.design.resolve(), options.top, options.rtl.resolve()
     failed = False
     for name in options.names or PROOFS:
         proof = PROOFS[name]
