@@ -9,10 +9,9 @@ laid out anew on release 1.0's floorplan around eight copies of
 ``esu_beam3``, which is release 1.3's partition RTL laid out anew with spare
 cells under its own cell name. Its sign-off configurations are
 ``esu_beam3`` and ``esu4``, with the locked limits of ``esu_beam`` and
-``esu``. Its release run, at commit ``ad97edb``, is recorded in
-``runs/release-1.4.rst``: all eight configurations gave SIGNOFF PASS, and
-every own check passed but the handshake proof, whose F2 property
-``7fc72d6`` proved after the run had started.
+``esu``. Release 1.4 is commit ``f867982``, and its release run, recorded in
+``runs/release-1.4.rst``, gave SIGNOFF PASS for all eight configurations and
+passed every own check.
 
 What changed
 ------------
@@ -115,10 +114,6 @@ RVT share, final layout              77.9%                83.6%
 Known limits
 ------------
 
-* The release run at ``ad97edb`` failed its last step, the handshake proof,
-  on F2, which was undecided there. F2 is proved from ``7fc72d6`` on, and the
-  proof target passes from a clean clone, but the release run has not been
-  repeated with it.
 * F1 stays an integration rule: both reset pins low while the clocks start.
   The four-state rule covers a scenario pin falling up to 68 cycles after
   the core pin, about 63 of them by derivation (R2).

@@ -1,14 +1,15 @@
 Release 1.4 sign-off run
 ========================
 
-``make signoff RELEASE=1`` was run in a fresh clone of commit ``ad97edb``,
+``make signoff RELEASE=1`` was run in a fresh clone of commit ``f867982``,
 made beside the locked limits so that the ``lock`` check compared them, with
 an empty build folder and 8 threads. It rebuilt releases 1.0 to 1.3, made
 the copy with the four patches, built ``esu_beam3`` and ``esu4`` from the RTL
 to GDS, ran sign-off at the release bars on all eight configurations, and
-ran the project's own checks. It took 129 minutes. Every configuration gave SIGNOFF PASS and every own
-check passed but the last step, the handshake proof, so the run ended with
-exit status 2::
+ran the project's own checks, the handshake proof last. It took 128 minutes
+(with four mutant proofs running beside it for the first 60) and ended with
+exit status 0. Every configuration gave SIGNOFF PASS and every own check
+passed::
 
    SIGNOFF PASS esu_beam: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS esu: 32 passed; not applicable: frozen, antenna
@@ -21,28 +22,32 @@ exit status 2::
 
 Releases 1.0 to 1.3 rebuilt byte for byte: the synthesized netlists and the
 final DEF, netlist and GDS of ``esu_beam``, ``esu``, ``esu_eco``,
-``esu_eco2``, ``esu_beam2`` and ``esu3`` equal those of release 1.3's release
-run, and ``rebuilt`` passed on the committed views of all six. The same four
-files of ``esu_beam3`` and ``esu4`` equal those of the working build recorded
-in ``runs/release-1.4-respin.rst``, and ``record`` passed against their
-figures in ``runs/signoff.csv``.
+``esu_eco2``, ``esu_beam2`` and ``esu3`` (24 files) equal those of release
+1.3's release run, and ``rebuilt`` passed on the committed views of all six.
+The same four files of ``esu_beam3`` and ``esu4`` equal those of the working
+build recorded in ``runs/release-1.4-respin.rst`` and of the first run
+below, and ``record`` passed against their figures in ``runs/signoff.csv``.
 
-The last step, ``make -f tests/formal/formal.mk prove-handshake-1.4``, ran
-the review's cases on release 1.3 (all three fail, as they must) and on
-release 1.4 safety, F3, F4, rise and the bounds as expected, but at
-``ad97edb`` F2 was still a single PDR property, which gave no answer within
-its 900 s::
+The last step, ``make -f tests/formal/formal.mk prove-handshake-1.4``, gave
+all 18 tasks as expected: the review's cases F2, F3 and F4 fail on release
+1.3; on release 1.4 the seven F2 lemmas, F2, safety, F3, F4 (N window),
+rise and bound 128 pass, and F4 at 18 steps and bound 112 fail, as they
+must.
+
+First run, at ``ad97edb``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same command from a fresh clone of ``ad97edb`` (129 minutes) gave the
+same eight verdicts and the same files, and every own check passed but the
+last: F2 was then a single PDR property, which gave no answer within its
+900 s, so the run ended with exit status 2::
 
    handshake f2 on build/eco4/src/rtl: NO ANSWER
    handshake f2: NOT as expected (pass expected)
    make: *** [tests/formal/formal.mk:65: prove-handshake-1.4] Error 2
 
 Commit ``7fc72d6`` proves F2 through seven lemmas and changes nothing else
-that the run builds. The same target from a fresh clone of ``7fc72d6``
-(which makes both copies itself) passed with exit status 0 in 11.0 minutes,
-every one of its 18 tasks as expected. The release run was not repeated with
-that commit, so one clean ``make signoff RELEASE=1`` with every own check
-passing is still to be run.
+that the run builds; the run above includes it.
 
 Release 1.4
 -----------
@@ -94,9 +99,8 @@ power by group                          ``esu_beam3`` against ``esu_beam2``, ``e
 spare reach near earlier ECOs           5 and 7 groups within 30 um of the registers
                                         that releases 1.1 and 1.2 changed
 planted faults of releases 1.0 to 1.3   each failed its check, as in release 1.3's run
-handshake proof                         at ``ad97edb`` F2 undecided (900 s), every
-                                        other task as expected; at ``7fc72d6``, from a
-                                        fresh clone, all 18 tasks as expected
+handshake proof                         all 18 tasks as expected (at ``ad97edb`` F2
+                                        was undecided, see above)
 ======================================= ==================================================
 
 CI passed from a clean clone of ``b52efdb`` in 18.2 minutes, with the
