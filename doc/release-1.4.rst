@@ -129,5 +129,8 @@ Known limits
   still need base layers.
 * Power rests on the SRAM placeholder views, as in release 1.3, and
   ``esu_beam3`` meets the goal outside its SRAMs by 0.002 mW.
+* The mutants checks leave the survivors of release 1.0 (top 24 is its top
+  23). Each but mutant 12 is proved equivalent on release 1.4's RTL, but
+  ``prove-survivors-1.4`` has not passed in one run (``runs/README.rst``).
 * Open items of earlier releases that 1.4 does not touch stand as listed in
   their release notes.

@@ -842,5 +842,6 @@ proofs are in ``tests/formal`` and run with
 that is not decided and also requires a control mutant to come out not
 equivalent. ``prove-survivors-1.4`` runs the same proofs on release 1.4's
 partition RTL (``esu_beam3``), whose mutants check leaves the same
-survivors. ``runs/README.rst`` lists the survivors of the last run with
+survivors; each proof has passed there, but the whole target has not passed
+in one run (``beam-97`` stays undecided with other proofs beside it). ``runs/README.rst`` lists the survivors of the last run with
 their answers.

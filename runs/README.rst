@@ -85,7 +85,8 @@ release 1.4: bench on ``esu4``'s RTL        all 12 pass
 release 1.4: mutants, top / partition       96.7% and 100% (control) / 93.3% and 85.0%;
                                             top survivor 24 is release 1.0's top 23
                                             (a lane gate's reset inverted); survivors
-                                            but 12 proved on 1.4's RTL (below)
+                                            but 12 proved on 1.4's RTL, not in one
+                                            run (below)
 release 1.4: F2 sweep, 1,200 runs           no command lost; release 1.3 loses 2,015 in
                                             672 runs (``doc/verification.rst``)
 release 1.4: F4 sweep, 282 runs             no command lost, no opening on a short
@@ -284,23 +285,32 @@ and 103, and that of ``esu4`` top mutant 24, release 1.0's top 23 (the same
 lane gate's reset inverted). ``make -f tests/formal/formal.mk
 prove-survivors-1.4`` runs the proofs and controls above on ``esu_beam3``'s
 RTL in the copy with the four patches (``--design``, ``--top`` and ``--rtl``
-of ``tests/formal/prove.py``). Beside the release run at ``f867982``, with
-four proofs at a time:
+of ``tests/formal/prove.py``), four at a time. Its runs, each with
+``FORMAL_SECONDS_14`` as the limit of every check (A beside the release run
+at ``f867982``, B beside CI for its first 14 minutes, C with no other job on
+the machine):
 
-======================== ================================ ================================
-proof (mutant)           FORMAL_SECONDS 300               FORMAL_SECONDS 900
-======================== ================================ ================================
-``beam-98`` (98)         equivalent, 296 s                not run
-``beam-10`` (10)         equivalent, 1,351 s              not run
-``beam-97`` (97)         helper pair 10 undecided, fails  equivalent, 1,359 s
-``top-23`` (top 24)      helper pair 10 undecided, fails  equivalent, 1,599 s
-``beam-103`` (103)       equivalent, 403 s                not run
-control                  not equivalent, as required      not run
-``control-103``          relation broken, as required     not run
-``control-103-history``  not equivalent, as required      not run
-======================== ================================ ================================
+======================== ====================== ====================== ======================
+proof (mutant)           A, 300 s               B, 900 s               C, 1,800 s
+======================== ====================== ====================== ======================
+``beam-98`` (98)         equivalent, 296 s      equivalent, 230 s      equivalent, 241 s
+``beam-10`` (10)         equivalent, 1,351 s    equivalent, 927 s      equivalent, 926 s
+``beam-97`` (97)         pair 10 undecided      operand group 0        operand group 0
+                                                undecided              undecided
+``top-23`` (top 24)      pair 10 undecided      equivalent, 1,005 s    equivalent, 1,220 s
+``beam-103`` (103)       equivalent, 403 s      equivalent, 250 s      equivalent, 252 s
+control                  not equivalent         not equivalent         not equivalent
+``control-103``          relation broken        relation broken        relation broken
+``control-103-history``  not equivalent         not equivalent         not equivalent
+======================== ====================== ====================== ======================
 
-Every survivor of release 1.4 but mutant 12 (outside the specified chirp
-lengths, as above) is so proved equivalent on release 1.4's own RTL, and
-the target now runs at 900 s a check. The target as a whole has not been
-run at 900 s in one go; pair 10 remains the check with the least margin.
+The controls came out as they must in every run. ``top-23`` and ``beam-97``
+were also run on their own, two at a time at 900 s (both equivalent, 1,599
+and 1,359 s), and ``beam-97`` once alone at 1,800 s (equivalent, 1,125 s,
+every check decided). So every survivor of release 1.4 but mutant 12
+(outside the specified chirp lengths, as above) has been proved equivalent
+on release 1.4's own RTL, but not all in one run: ``prove-survivors-1.4``
+failed in all three runs of the whole target, twice on ``beam-97``, whose
+operand group 0 stayed undecided for 1,446 and 2,204 s with three other
+proofs beside it. That target is a listed miss; the time a check takes varies from
+run to run with the load and the correspondence reached.

@@ -105,4 +105,5 @@ handshake proof                         all 18 tasks as expected (at ``ad97edb``
 
 CI passed from a clean clone of ``b52efdb`` in 18.2 minutes, with the
 release run and the proofs on the same machine, and from a clean clone of
-``ebb6b3f`` in 13.3 minutes.
+``ebb6b3f`` in 13.3 minutes. After the release run, CI passed from a clean
+clone of ``bf1dfbc`` in 14.1 minutes, with four mutant proofs beside it.

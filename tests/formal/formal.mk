@@ -27,9 +27,9 @@ formal-control-103:
 # The same proofs and controls on release 1.4's partition (esu_beam3, in the
 # copy with the four patches), whose mutants check leaves the same survivors:
 # the partition's 10, 97, 98 and 103 and the top's 24 (release 1.0's top 23)
-# (helper pair 10 of top-23 and beam-97 stayed undecided at 300 s beside
-# other runs, and was proved at 900 s)
-FORMAL_SECONDS_14 ?= 900
+# (beside other runs, helper pair 10 of top-23 and beam-97 stayed undecided
+# at 300 s, and beam-97's operand group 0 at 900 s; runs/README.rst)
+FORMAL_SECONDS_14 ?= 1800
 SURVIVORS_14 := beam-98 beam-10 beam-97 top-23 control beam-103 control-103 control-103-history
 PROVE_14 := python3 tests/formal/prove.py --work $(FORMAL_DIR)/release-1.4 --seconds $(FORMAL_SECONDS_14) \
   --design build/eco4/src/design.json --top esu_beam3 --rtl build/eco4/src/rtl
