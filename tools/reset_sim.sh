@@ -2,8 +2,9 @@
 # usage: tools/reset_sim.sh WORK [PARTITION_NETLIST]
 # PLATFORM_DIR comes from the Makefile, MEMORY_MODELS names the macro models,
 # RESET_RTL a changed copy of rtl/ and RESET_TB of tb/reset/ to run instead,
-# RESET_TOP_NETLIST a top netlist to run around PARTITION_NETLIST, and
-# RESET_ORDERS the top's reset orders, each 'together' or a plusarg NAME=VALUE
+# RESET_TOP_NETLIST a top netlist to run around PARTITION_NETLIST,
+# RESET_ORDERS the top's reset orders, each 'together' or a plusarg NAME=VALUE,
+# and RESET_PLUSARGS plusargs for every run, such as a grade's +period_ns
 set -euo pipefail
 
 work=$1
@@ -11,6 +12,7 @@ netlist=${2:-}
 rtl=${RESET_RTL:-rtl}
 benches=${RESET_TB:-tb/reset}
 orders=(${RESET_ORDERS:-})
+plusargs=(${RESET_PLUSARGS:-})
 threads=${NUM_CORES:-4}
 cells=$PLATFORM_DIR/verilog/stdcell
 memories=(${MEMORY_MODELS:-tb/fakeram_256x64.sv tb/fakeram7_256x32.sv})
@@ -27,7 +29,7 @@ run() {
   local top=$2
   shift 2
   local status=0
-  poppy sim "$@" --top "$top" -nospecify --timescale 1ns/1ps --threads "$threads" 2>&1 \
+  poppy sim "$@" "${plusargs[@]}" --top "$top" -nospecify --timescale 1ns/1ps --threads "$threads" 2>&1 \
     | tee "$work/$name.log" || status=$?
   if ((status == 0)) && grep -q '^RESET PASS' "$work/$name.log" && ! grep -q 'RESET FAIL' "$work/$name.log"; then
     echo "reset $name: PASS"
