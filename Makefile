@@ -47,6 +47,7 @@ export CTS_MAX_SLEW ?= 60
 export CTS_CLUSTER_DIAMETER ?=
 export CTS_REGISTER_TREE_MACROS ?=
 export CTS_MEMORY_BUF_OFFSET ?= 3.0
+export POST_TREE_TCL ?=
 # the clock tree step; a level whose memories have clock gates names its own
 CTS_SCRIPT ?= flow/cts.tcl
 # the placement step; a level with spare cells names its own
@@ -148,9 +149,42 @@ $(ECO4_SOURCE_DIR)/design.json: $(BUILD)/eco4/source.sum
 	python3 scripts/eco_stack.py $(addprefix --patch ,$(ECO4_PATCHES)) --flow-config flow/esu4/config.mk \
 	  --out $(ECO4_SOURCE_DIR) $(ECO_COPIED)
 
+# Release 1.5 is a 1.0 GHz grade of release 1.4: its patch, which renames the
+# partition esu_beam_1g and sets the grade's clock in the design descriptions,
+# and the patch that gives the reset and sweep benches their clock as a
+# plusarg come after release 1.4's in a copy of its own. Every bench run of
+# the copy takes the grade's clock.
+ECO5_SOURCE_DIR := $(BUILD)/eco5/src
+ECO5_PATCHES := $(ECO4_PATCHES) eco/speed_grade.patch eco/bench_period.patch
+ECO5_CLOCK := +period_ns=1.0
+
+.PHONY: eco5-source
+eco5-source: $(ECO5_SOURCE_DIR)/design.json
+
+$(BUILD)/eco5/source.sum: FORCE
+	$(call checksum,$(ECO_COPIED) $(ECO5_PATCHES) scripts/eco_source.py scripts/eco_stack.py,$(ECO5_CLOCK))
+
+$(ECO5_SOURCE_DIR)/design.json: $(BUILD)/eco5/source.sum
+	python3 scripts/eco_stack.py $(addprefix --patch ,$(ECO5_PATCHES)) --flow-config flow/esu_1g/config.mk \
+	  --bench-plusarg $(ECO5_CLOCK) --out $(ECO5_SOURCE_DIR) $(ECO_COPIED)
+
 ifdef ECO_SOURCE
 $(SUMS)/synth.sum: $(ECO_SOURCE)/design.json
 endif
+
+# the grade's constraints, written from release 1.4's with core_clk at 1.0 ns
+GRADE_SDC := constraints/esu_1g.sdc constraints/esu_beam_1g.sdc
+grade_sdc_from_esu_1g := constraints/esu.sdc
+grade_sdc_from_esu_beam_1g := constraints/esu_beam.sdc
+
+.PHONY: grade-sdc
+grade-sdc: $(GRADE_SDC)
+
+constraints/esu_1g.sdc: constraints/esu.sdc
+constraints/esu_beam_1g.sdc: constraints/esu_beam.sdc
+
+$(GRADE_SDC): constraints/%.sdc: scripts/grade_sdc.py
+	python3 scripts/grade_sdc.py $(grade_sdc_from_$*) --period-ps 1000 --grade "Release 1.5, the 1.0 GHz grade" --out $@
 
 # floorplan, macros, pins, power grid and scan flops
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -387,6 +421,16 @@ link-timing: $(VIEWS)/$(DESIGN_NAME)_ss.spef flow/link_timing.tcl
 	CORNERS=slow LINK_SPEF=$< $(RUN_LAYOUT) flow/link_timing.tcl > $(RESULTS_DIR)/link_timing.log 2>&1
 	grep '^link_timing:' $(RESULTS_DIR)/link_timing.log
 
+# worst slack of each class of path at placement or global route, for a
+# closure record
+.PHONY: path-classes
+path-classes: $(RESULTS_DIR)/path_classes_$(or $(CLASS_STAGE),3_place).log
+
+$(RESULTS_DIR)/path_classes_%.log: $(RESULTS_DIR)/%.odb flow/path_classes.tcl
+	CORNERS="slow fast" CLASS_STAGE=$* $(RUN_LAYOUT) flow/path_classes.tcl > $@.new 2>&1
+	grep '^path_classes:' $@.new
+	mv $@.new $@
+
 # clock latency at the registers and the memories' clock pins, one corner a
 # session on the parasitics extracted for the hand-off views
 .PHONY: clock-latency
@@ -524,10 +568,10 @@ SIGNOFF_RUN = $(CALLER_ENV) signoff run
 # RELEASE=1 holds both levels to the release bars, with nothing open
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
-# what CI runs on every landing: function of every level, coverage and mutants of the top
-# under work, the partition under work through placement and its equivalence to the RTL, the
-# early sign-off of both levels under work, the floorplan checks, the lockstep test and the
-# link sweeps
+# what CI runs on every landing: function of every level, coverage and mutants of release
+# 1.4's top, the grade's partition through placement and its equivalence to the RTL, the
+# early sign-off of both grade levels, the floorplan checks, the lockstep tests, the link
+# sweeps of both grades and the grade's reset simulation
 ci:
 	python3 -m unittest -q model.test_esu_model
 	python3 -m model.cases > /dev/null
@@ -543,12 +587,20 @@ ci:
 	cd $(BUILD)/eco4/src && python3 -m unittest -q model.test_esu_model
 	$(SIGNOFF_RUN) signoff/esu_beam3.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_beam3-function
 	$(SIGNOFF_RUN) signoff/esu4.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-esu4-function
-	$(LEVEL_MAKE) LEVEL=esu_beam3 place census check-floorplan spare-fault equivalence
-	$(SIGNOFF_RUN) signoff/esu_beam3.toml --early $(BUILD)/esu_beam3/3_place.def --out $(BUILD)/signoff/ci-esu_beam3-early
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep-esu_beam3
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/link_sweep/link_sweep.mk link-sweeps
-	$(LEVEL_MAKE) LEVEL=esu4 synth
-	$(SIGNOFF_RUN) signoff/esu4.toml --early $(BUILD)/esu4/1_synth.v --out $(BUILD)/signoff/ci-esu4-early
+	$(MAKE) -B grade-sdc
+	git diff --exit-code --stat -- $(GRADE_SDC)
+	$(LEVEL_MAKE) LEVEL=esu_beam_1g eco5-source
+	$(SIGNOFF_RUN) signoff/esu_beam_1g.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_beam_1g-function
+	$(SIGNOFF_RUN) signoff/esu_1g.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_1g-function
+	$(LEVEL_MAKE) LEVEL=esu_beam_1g place census check-floorplan spare-fault equivalence
+	$(SIGNOFF_RUN) signoff/esu_beam_1g.toml --early $(BUILD)/esu_beam_1g/3_place.def --out $(BUILD)/signoff/ci-esu_beam_1g-early
+	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk ECO5_SOURCE_DIR=$(ECO5_SOURCE_DIR) lockstep-esu_beam_1g
+	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/link_sweep/link_sweep.mk ECO5_SOURCE_DIR=$(ECO5_SOURCE_DIR) link-sweeps-1g
+	$(CALLER_ENV) NUM_CORES=4 BUILD=$(BUILD) $(MAKE) -f tests/grade/grade.mk reset-sim-1g
+	$(LEVEL_MAKE) LEVEL=esu_1g synth
+	$(SIGNOFF_RUN) signoff/esu_1g.toml --early $(BUILD)/esu_1g/1_synth.v --out $(BUILD)/signoff/ci-esu_1g-early
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff:
@@ -581,6 +633,18 @@ signoff:
 	$(SIGNOFF_RUN) signoff/esu4.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu4
 	$(LEVEL_MAKE) LEVEL=esu4 flat-timing check-floorplan spare-fault spare-reach eco-abstract power-groups
 	$(CALLER_ENV) $(MAKE) -f tests/formal/formal.mk prove-handshake-1.4
+	$(LEVEL_MAKE) LEVEL=esu_beam_1g eco5-source
+	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk ECO5_SOURCE_DIR=$(ECO5_SOURCE_DIR) lockstep-esu_beam_1g
+	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/link_sweep/link_sweep.mk ECO5_SOURCE_DIR=$(ECO5_SOURCE_DIR) link-sweeps-1g f4-sweep-1g-fault
+	$(CALLER_ENV) NUM_CORES=4 BUILD=$(BUILD) $(MAKE) -f tests/grade/grade.mk ECO4_SOURCE_DIR=$(ECO4_SOURCE_DIR) grade-checks
+	$(LEVEL_MAKE) LEVEL=esu_beam_1g all frozen-start scan-flush clock-latency partition-abstract
+	$(SIGNOFF_RUN) signoff/esu_beam_1g.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_beam_1g
+	$(LEVEL_MAKE) LEVEL=esu_beam_1g power-groups check-floorplan spare-fault
+	$(LEVEL_MAKE) LEVEL=esu_1g all scan-flush
+	$(CALLER_ENV) NUM_CORES=4 BUILD=$(BUILD) $(MAKE) -f tests/grade/grade.mk reset-sim-netlist-1g
+	$(SIGNOFF_RUN) signoff/esu_1g.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_1g
+	$(LEVEL_MAKE) LEVEL=esu_1g flat-timing check-floorplan spare-fault eco-abstract power-groups
+	$(CALLER_ENV) $(MAKE) -f tests/formal/formal.mk prove-handshake-1.5
 
 # power by instance group against the release before, from both sign-off
 # runs' power reports; four broken copies of a report must each fail

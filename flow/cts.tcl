@@ -98,6 +98,11 @@ foreach {pin root} $memory_clocks {
   $buffer setPlacementStatus PLACED
   puts "cts: [[$pin getInst] getName] clocked beside [$best getName] from [$parent getName]"
 }
+
+# clock edits of a level of its own, before the new cells are legalized
+foreach script $::env(POST_TREE_TCL) {
+  source $script
+}
 global_connect
 detailed_placement
 

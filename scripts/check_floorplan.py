@@ -18,6 +18,10 @@ def read_config(path, continued=False):
     if continued:
         text = re.sub(r"\\\n", " ", text)
     for line in text.splitlines():
+        # a level that builds on another reads the other's settings first
+        included = re.match(r"include\s+(\S+)\s*$", line)
+        if included:
+            settings.update(read_config(included.group(1), continued))
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match and not line.lstrip().startswith("#"):
             settings[match.group(1)] = match.group(2)

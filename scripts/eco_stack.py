@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--patch", type=Path, action="append", required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--flow-config", required=True)
+    parser.add_argument("--bench-plusarg", action="append", default=[],
+                        help="added to every bench run of the copy's design descriptions, such as a speed grade's clock")
     parser.add_argument("files", nargs="+")
     options = parser.parse_args()
 
@@ -34,6 +36,14 @@ def main():
     design = json.loads(design_file.read_text())
     design["flow"]["config"] = options.flow_config
     design_file.write_text(json.dumps(design, indent=2) + "\n")
+
+    if options.bench_plusarg:
+        extra = " ".join(options.bench_plusarg)
+        for path in [design_file, *sorted((options.out / "designs").glob("*.json"))]:
+            description = json.loads(path.read_text())
+            bench = description["bench"]
+            bench["plusargs"] = [f"{plusarg} {extra}" for plusarg in bench["plusargs"]]
+            path.write_text(json.dumps(description, indent=2) + "\n")
     print(f"eco_stack: {', '.join(map(str, later))} applied after {first}, cases written again")
 
 

@@ -61,5 +61,18 @@ lockstep-esu_beam3: $(MEMORY_GATE_DIR)/reference.f
 	grep -q '^LOCKSTEP PASS' $(MEMORY_GATE_DIR)/esu_beam3/lockstep.log
 	! grep -q 'LOCKSTEP FAIL' $(MEMORY_GATE_DIR)/esu_beam3/lockstep.log
 
+# Release 1.5's partition is release 1.4's under the cell name esu_beam_1g,
+# from the grade's copy (make eco5-source), in the same bench.
+ECO5_SOURCE_DIR ?= build/eco5/src
+.PHONY: lockstep-esu_beam_1g
+lockstep-esu_beam_1g: $(MEMORY_GATE_DIR)/reference.f
+	$(call gated_list,$(ECO5_SOURCE_DIR),$(MEMORY_GATE_DIR)/esu_beam_1g,esu_beam_1g)
+	sed 's/^  esu_beam2 revised (/  esu_beam_1g revised (/' $(MEMORY_GATE_BENCH) > $(MEMORY_GATE_DIR)/esu_beam_1g/lockstep_tb.sv
+	grep -q '^  esu_beam_1g revised (' $(MEMORY_GATE_DIR)/esu_beam_1g/lockstep_tb.sv
+	$(RUN_MEMORY_GATE_SIM) $(MEMORY_GATE_DIR)/esu_beam_1g $(MEMORY_GATE_DIR)/esu_beam_1g/lockstep_tb.sv $< \
+	  $(MEMORY_GATE_DIR)/esu_beam_1g/gated.f
+	grep -q '^LOCKSTEP PASS' $(MEMORY_GATE_DIR)/esu_beam_1g/lockstep.log
+	! grep -q 'LOCKSTEP FAIL' $(MEMORY_GATE_DIR)/esu_beam_1g/lockstep.log
+
 .PHONY: FORCE
 FORCE:

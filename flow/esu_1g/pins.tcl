@@ -1,0 +1,2 @@
+# release 1.0's pin sides and order
+source flow/esu/pins.tcl
