@@ -107,3 +107,51 @@ handshake-1.4-checks:
 	$(HANDSHAKE_14) --task bound --clocks specified --bound $(HANDSHAKE_BOUND) --expect pass --work $(HANDSHAKE_DIR)/release-1.4-bound
 	$(HANDSHAKE_14) --task bound --clocks specified --bound $(HANDSHAKE_SHORT_BOUND) --expect fail \
 	  --work $(HANDSHAKE_DIR)/release-1.4-bound-$(HANDSHAKE_SHORT_BOUND)
+
+# Release 1.4's rules and release 1.2's rule on the 1.0 GHz grade
+# (build/eco5/src), whose link RTL is release 1.4's, with the review's cases
+# on release 1.3's copy. At the grade's clocks scen_clk toggles every three
+# or four steps, so a scen_clk period lasts three or four core_clk periods
+# (3.2 in the grade). The completion bound of 131 cycles leaves out of the
+# model the late first stage of the core reset synchronizer (one cycle) and
+# the four crossings' path delays (1.0 ns each), so the model must open
+# within 126 edges. It is proved at its worst case of 125 edges, and 124
+# must fail. F4 is checked against N = 13.6 ns (27.2 steps of 0.5 ns), and
+# must fail one step inside the harness's own latency of 23 steps. PDR runs
+# without its anytime schedule, under which f4 once passed in 37 s and once
+# had no answer in 900 s.
+HANDSHAKE_GRADE_BOUND := 125
+HANDSHAKE_GRADE_SHORT_BOUND := 124
+HANDSHAKE_GRADE_CLOSE_STEPS := 26
+HANDSHAKE_15 := $(HANDSHAKE) --rtl build/eco5/src/rtl --clocks grade --no-anytime --seconds $(HANDSHAKE_SECONDS)
+
+.PHONY: prove-handshake-1.5 handshake-1.5-f2 handshake-1.5-checks handshake-1.5-bound handshake-1.5-controls
+prove-handshake-1.5:
+	$(MAKE) eco3-source eco5-source
+	$(MAKE) -f tests/formal/formal.mk -j4 handshake-1.5-f2 handshake-1.5-checks handshake-1.5-bound \
+	  handshake-1.5-controls
+
+handshake-1.5-f2:
+	for lemma in $(HANDSHAKE_F2_LEMMAS); do \
+	  $(HANDSHAKE_15) --task f2-$$lemma --expect pass --work $(HANDSHAKE_DIR)/release-1.5-f2-$$lemma || exit 1; \
+	done
+	$(HANDSHAKE_15) --task f2 --expect pass --work $(HANDSHAKE_DIR)/release-1.5-f2
+
+handshake-1.5-checks:
+	for task in case-f2 case-f3 case-f4; do \
+	  $(HANDSHAKE) --rtl build/eco3/src/rtl --task $$task --clocks grade --seconds $(HANDSHAKE_SECONDS) --expect fail \
+	    --work $(HANDSHAKE_DIR)/release-1.3-grade-$$task || exit 1; \
+	done
+	$(HANDSHAKE_15) --task safety --expect pass --work $(HANDSHAKE_DIR)/release-1.5-safety
+	$(HANDSHAKE_15) --task f3 --expect pass --work $(HANDSHAKE_DIR)/release-1.5-f3
+	$(HANDSHAKE_15) --task f4 --close-steps $(HANDSHAKE_GRADE_CLOSE_STEPS) --expect pass \
+	  --work $(HANDSHAKE_DIR)/release-1.5-f4
+	$(HANDSHAKE_15) --task rise --expect pass --work $(HANDSHAKE_DIR)/release-1.5-rise
+
+handshake-1.5-bound:
+	$(HANDSHAKE_15) --task bound --bound $(HANDSHAKE_GRADE_BOUND) --expect pass --work $(HANDSHAKE_DIR)/release-1.5-bound
+
+handshake-1.5-controls:
+	$(HANDSHAKE_15) --task bound --bound $(HANDSHAKE_GRADE_SHORT_BOUND) --expect fail \
+	  --work $(HANDSHAKE_DIR)/release-1.5-bound-$(HANDSHAKE_GRADE_SHORT_BOUND)
+	$(HANDSHAKE_15) --task f4 --close-steps 22 --expect fail --work $(HANDSHAKE_DIR)/release-1.5-f4-close-22

@@ -5,11 +5,12 @@ safety: no take or respond enable before a completed handshake, by PDR.
 rise: the state at the later reset pin's rise lies in a stated set, by PDR.
 bound: from every state of that set the link opens within --bound edges, by a
 bounded model check of 2 * bound + 6 steps, which covers them at the
-specified clocks.
+specified and the grade's clocks.
 case: the failing case of the design review, by bounded model check.
 f2, f3, f4: release 1.4's rules for the resets after the first handshake, at
-the specified clocks, by PDR. f2 assumes F2's lemmas, which the tasks f2-open
-to f2-drained prove in the order of F2_LEMMAS, each assuming those before it.
+the specified or the grade's clocks, by PDR. f2 assumes F2's lemmas, which the
+tasks f2-open to f2-drained prove in the order of F2_LEMMAS, each assuming
+those before it.
 case-f2, case-f3, case-f4: the review's cases of F2, F3 and F4's short low,
 by bounded model check from power-up.
 
@@ -98,6 +99,8 @@ def sby_config(options, rtl):
         defines.append("-DCORE_OPEN")
     if options.clocks == "specified":
         defines.append("-DSPECIFIED_CLOCKS")
+    if options.clocks == "grade":
+        defines.append("-DGRADE_CLOCKS")
     if options.task == "case":
         defines += ["-DFAILING_CASE", "-DSYNC_SETTLED"]
     if options.task in RULE_TASKS:
@@ -119,6 +122,7 @@ def sby_config(options, rtl):
         found = re.search(rf"{name}\s*=\s*\d*'d(\d+)", (rtl / "link_core_control.sv").read_text())
         if found:
             counts += f"-set {name} {found.group(1)} "
+    toggle = "-set TOGGLE 4 " if options.clocks == "grade" else ""
     defines = " ".join(defines)
     depth = options.depth or CASE_DEPTH.get(options.task)
     if options.task == "case":
@@ -137,7 +141,10 @@ def sby_config(options, rtl):
                 + "".join(f"setattr -unset init w:{wire}\n" for wire in FREE_AT_RISE))
     else:
         mode = "mode prove"
-        engine = "abc pdr"
+        # The anytime schedule, which sby turns on with -l, gives each
+        # assertion a time slice, so the answer can depend on the machine's
+        # load. A second -l turns it off.
+        engine = "abc pdr" if options.anytime else "abc pdr -l"
         init = ("flatten\n" + "".join(f"connect -set {probe} {wire}\n" for probe, wire in probes)
                 if options.task == "rise" else "")
         if "-DF2_LEMMAS" in defines:
@@ -154,7 +161,7 @@ multiclock on
 [script]
 read -formal {defines} handshake_formal.sv sync_meta.sv
 read -sv {defines} {" ".join(RTL_FILES)}
-chparam -set BOUND {options.bound} -set CLOSE_STEPS {options.close_steps} {counts} handshake_formal
+chparam -set BOUND {options.bound} -set CLOSE_STEPS {options.close_steps} {counts}{toggle} handshake_formal
 prep -top handshake_formal
 {init}
 [files]
@@ -209,15 +216,18 @@ def main():
     parser.add_argument("--expect", choices=["pass", "fail"], required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--bound", type=int, default=255, help="core_clk edges after the later reset")
-    parser.add_argument("--clocks", choices=["free", "specified"], default="free",
-                        help="free: either clock up to three times the other's rate; specified: scen_clk two to three core_clk periods")
+    parser.add_argument("--clocks", choices=["free", "specified", "grade"], default="free",
+                        help="free: either clock up to three times the other's rate; specified: scen_clk two to three "
+                             "core_clk periods; grade: scen_clk three to four core_clk periods (1.0 ns core_clk)")
     parser.add_argument("--depth", type=int, help="steps of a case's bounded check")
     parser.add_argument("--close-steps", type=int, default=24,
                         help="F4: steps after the core pin's fall from which scen_clk cycles must be closed")
     parser.add_argument("--seconds", type=int, default=3600)
+    parser.add_argument("--anytime", action=argparse.BooleanOptionalAction, default=True,
+                        help="PDR's anytime schedule over the assertions")
     options = parser.parse_args()
-    if (options.task in RULE_TASKS or options.task in F2_LEMMA_TASKS) and options.clocks != "specified":
-        parser.error(f"{options.task} holds at the specified clocks only (--clocks specified)")
+    if (options.task in RULE_TASKS or options.task in F2_LEMMA_TASKS) and options.clocks == "free":
+        parser.error(f"{options.task} holds at fixed clocks only (--clocks specified or grade)")
 
     name = options.task if options.clocks == "free" else f"{options.task}_{options.clocks}"
     options.work.mkdir(parents=True, exist_ok=True)

@@ -45,6 +45,17 @@ module handshake_formal #(
   end
 `endif
 
+`ifdef GRADE_CLOCKS
+  // the 1.0 GHz grade: scen_clk toggles every three or four steps, so a
+  // scen_clk period lasts three or four core_clk periods (3.2 ns is 3.2).
+  // The proof script sets TOGGLE to 4 for it.
+  always @* begin
+    if (core_started) assume (core_toggle);
+    if (scen_started && scen_toggle) assume (scen_idle >= 4'd2);
+    if (scen_started && scen_idle >= 4'd3) assume (scen_toggle);
+  end
+`endif
+
   // reset pins: low from the start, one rise after the minimum length
   (* anyseq *) logic core_release, scen_release;
   logic core_rst_n = 1'b0;
@@ -533,9 +544,10 @@ module handshake_formal #(
 
 `ifdef REVIEW_CASE
   // The review's cases of release 1.3. Both clocks run from the start with
-  // core_clk three times as fast, both resets fall together and rise at their
-  // minimum lengths, and no synchronizer bit resolves late. Once the link is
-  // up the core pin falls, and for F2 and F4 a second pin falls after it.
+  // core_clk three times as fast (four times at the grade's clocks), both
+  // resets fall together and rise at their minimum lengths, and no
+  // synchronizer bit resolves late. Once the link is up the core pin falls,
+  // and for F2 and F4 a second pin falls after it.
   // F2 takes the scenario pin while the core side is still closed after the
   // handshake with a word in the command FIFO, written (as the receiver
   // does) only while the scenario reset is high. F3 takes the core pin while
@@ -546,14 +558,22 @@ module handshake_formal #(
   logic [1:0] core_falls = 2'd0;
   logic scen_fell = 1'b0;
   always @($global_clock) begin
+`ifdef GRADE_CLOCKS
+    phase <= phase + 2'd1;
+`else
     phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
+`endif
     if (core_rst_n && core_assert && core_falls != 2'd3) core_falls <= core_falls + 2'd1;
     if (scen_rst_n && scen_assert) scen_fell <= 1'b1;
   end
   always @* begin
     assume (core_start && scen_start);
     assume (core_toggle);
+`ifdef GRADE_CLOCKS
+    assume (scen_toggle == (phase == 2'd3));
+`else
     assume (scen_toggle == (phase == 2'd2));
+`endif
     assume (core_release && scen_release);
     if (!scen_rst_sync_n) assume (!receiver_writes);
     if (core_assert) assume (link_up);
