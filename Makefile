@@ -414,6 +414,7 @@ run-pictures:
 	convert $(BUILD)/esu_beam2/6_final_small.png -resize 50% -colors 64 runs/esu_beam2_final.png
 	cp $(BUILD)/esu4/6_final_small.png runs/esu4_final.png
 	convert $(BUILD)/esu_beam3/6_final_small.png -resize 50% -colors 64 runs/esu_beam3_final.png
+	cp $(BUILD)/esu_1g/6_final_small.png runs/esu_1g_final.png
 
 # worst setup and hold at the link's registers on the slow view's parasitics
 .PHONY: link-timing

@@ -24,7 +24,7 @@ proc pins_matching {pins pattern} {
 }
 
 proc report_class {label corner check options} {
-  set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 1 {*}$options]
+  set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 1 -sort_by_slack {*}$options]
   if {![llength $paths]} {
     error "path_classes: no path in class $label"
   }
@@ -35,14 +35,23 @@ proc report_class {label corner check options} {
 }
 
 set registers [all_registers -data_pins]
+set flops [all_registers]
 set inputs [all_inputs -no_clocks]
-if {[get_cells -quiet u_tracker] ne ""} {
+if {[get_ports -quiet ref_valid] ne ""} {
+  set captures [get_cells u_tracker.u_ref_capture.sample_*]
+  set tracker {}
+  foreach cell $flops {
+    set name [get_full_name $cell]
+    if {[string match u_tracker.* $name] && ![string match u_tracker.u_ref_capture.sample_* $name]} {
+      lappend tracker $cell
+    }
+  }
   report_class "reference input, first stage" slow max [list -from [get_ports {ref_valid ref_i[*] ref_q[*]}]]
-  report_class "reference input, second stage" slow max [list -from [get_cells u_tracker.u_ref_capture.sample_*]]
+  report_class "reference input, second stage" slow max [list -from $captures]
   report_class "beam outputs" slow max [list -to [get_ports beam_out*]]
-  report_class "into the partitions" slow max [list -to [get_pins g_beam*/* -filter "direction == input"]]
-  report_class "out of the partitions" slow max [list -from [get_pins g_beam*/* -filter "direction == output"]]
-  report_class "tracker loop" slow max [list -to [pins_matching $registers u_tracker.*]]
+  report_class "into the partitions" slow max [list -from $flops -to [get_pins g_beam*/* -filter "direction == input"]]
+  report_class "out of the partitions" slow max [list -from [get_pins g_beam*/* -filter "direction == output"] -to $flops]
+  report_class "tracker loop" slow max [list -from $tracker -to $tracker]
   report_class "link and executor" slow max [list -to [concat [pins_matching $registers u_*link*] [pins_matching $registers u_executor*]]]
 } else {
   report_class "partition inputs" slow max [list -from $inputs]

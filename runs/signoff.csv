@@ -49,6 +49,23 @@ esu4,setup_slack_ns,0.093512
 esu4,synth_cells,17783
 esu4,timed_endpoints,24425
 esu4,wire_length_um,205452
+esu_1g,bench_active_targets,40
+esu_1g,bench_beam_msps,1000
+esu_1g,bench_cycles,12700
+esu_1g,bench_relock_samples,294
+esu_1g,cell_area_um2,3170.44
+esu_1g,core_area_um2,110115
+esu_1g,die_area_um2,111555
+esu_1g,excepted_endpoints,744
+esu_1g,exceptions,19
+esu_1g,hold_slack_ns,0.008145
+esu_1g,max_delays_ns,11
+esu_1g,period_ns,1
+esu_1g,power_mw,188.385
+esu_1g,setup_slack_ns,0.027659
+esu_1g,synth_cells,18364
+esu_1g,timed_endpoints,24425
+esu_1g,wire_length_um,201740
 esu_beam,bench_active_targets,40
 esu_beam,bench_beam_msps,900.1
 esu_beam,bench_cycles,12700
@@ -98,6 +115,23 @@ esu_beam3,setup_slack_ns,0.084351
 esu_beam3,synth_cells,28134
 esu_beam3,timed_endpoints,20536
 esu_beam3,wire_length_um,149415
+esu_beam_1g,bench_active_targets,40
+esu_beam_1g,bench_beam_msps,1000
+esu_beam_1g,bench_cycles,12700
+esu_beam_1g,bench_relock_samples,294
+esu_beam_1g,cell_area_um2,3922.49
+esu_beam_1g,core_area_um2,10154
+esu_beam_1g,die_area_um2,10620.4
+esu_beam_1g,excepted_endpoints,0
+esu_beam_1g,exceptions,1
+esu_beam_1g,hold_slack_ns,0.007309
+esu_beam_1g,logic_power_mw,8.48074
+esu_beam_1g,period_ns,1
+esu_beam_1g,power_mw,22.3521
+esu_beam_1g,setup_slack_ns,0.061799
+esu_beam_1g,synth_cells,28935
+esu_beam_1g,timed_endpoints,20536
+esu_beam_1g,wire_length_um,153587
 esu_eco,bench_active_targets,40
 esu_eco,bench_beam_msps,900.1
 esu_eco,bench_cycles,12700
