@@ -833,3 +833,110 @@ FIFO empty), the new flops on ungated clocks without special resets for
 scan, ``c_open`` as the only new crossing, from a flop, listed and
 constrained, F3's enables, and nothing else changed but ``scen_tx_last``
 reading 0 while the port is closed and idle.
+
+Review of release 1.5
+---------------------
+
+Release 1.5 is a 1.0 GHz grade of release 1.4 (:doc:`specification`, speed
+grade of release 1.5). Its plan was reviewed before the grade was built,
+with the requirements, the plan and the signed-off design, for its budgets,
+the link's bounds at the new clock ratio and its normal use. The plan was
+corrected for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The plan scaled the reference input's 0.722 ns to 65% of the period,
+       but its reason, a neighbouring receiver that launches late, is a
+       delay. At 0.722 ns release 1.4's first stage (330 ps from the mean
+       arrival) misses by 52 ps, and the mean moves with new partition trees.
+     - high
+     - The limit stays 0.722 ns and the first stage is designed. Of its
+       330 ps about 150 were hold delay, needed because the capture
+       registers were clocked after the mean at FF, so clocking them later
+       would not close it. They are clocked one tree level ahead instead
+       (``flow/esu_1g/reference_clock.tcl``, listed under
+       ``[[timing.offset]]``), and the second stage is closed against them.
+     - sign-off ``slack`` and ``clocks`` of ``esu_1g`` (first stage
+       +37.3 ps, worst path +27.7 ps in the second stage), flat timing
+       (+15.8 ps at SS), ``runs/release-1.5-closure.rst``
+   * - V2
+     - At 3.2 ``core_clk`` periods per ``scen_clk`` period the completion
+       bound's longest path is 126.8 cycles, 130.8 with the four crossings
+       at their path limit, past 128. Holding 128 by a count would change
+       release 1.4's RTL and cut the first wait's cover to 59 cycles, and
+       the proof's clock model (2 or 3 periods) cannot represent 3.2.
+     - medium
+     - No count changes. The bound is restated for the grade, 131 cycles
+       (131 ns), and the proof's clock model takes three or four core
+       periods per ``scen_clk`` period.
+     - ``make -f tests/formal/formal.mk prove-handshake-1.5`` in ``make
+       signoff``; the four-state simulations at the grade's clocks
+       (``tests/grade/grade.mk``, ``reset-sim-1g`` and
+       ``reset-sim-netlist-1g``)
+   * - V3
+     - After a core reset release 1.4 reopens the ports 111 to 114 cycles
+       after the pin rises, about 114 to 117 at 1.0 GHz, and a list write
+       crosses in 9.6 instead of 8.6 core cycles, so a lockstep run against
+       release 1.4 at the link's ports would fail.
+     - medium
+     - The grade's RTL is release 1.4's but for the partition's module
+       name, proved equal. The function is exact inside ``core_clk`` for a
+       command's execution cycle, and the link's timings are derived again.
+     - ``make -f tests/grade/grade.mk equivalence-1g`` and its fault; every
+       bench test at ``+period_ns=1.0`` (sign-off ``bench`` and
+       ``gatesim`` of both levels)
+   * - V4
+     - The locked testbench instantiates ``esu dut``, so a top renamed
+       ``esu_1g`` elaborates neither RTL nor netlist under it.
+     - medium
+     - The top keeps module and cell ``esu`` under the configuration name
+       ``esu_1g``, with release 1.0's abstract but for the header. Only the
+       partition takes a new cell name.
+     - sign-off ``bench`` and ``gatesim`` of ``esu_1g``; ``make
+       LEVEL=esu_1g eco-abstract``
+   * - V5
+     - The SRAM view's power scales exactly with the clock, and leakage
+       outside the SRAMs is about 0.008 mW, so power goals of 23.4 and
+       198 mW were looser than their parts.
+     - low
+     - Goals of 22.8 mW per partition, 8.83 mW of it outside the SRAMs, and
+       193 mW at the top.
+     - sign-off ``power`` and ``goals`` of both levels (22.35, 8.48 and
+       188.4 mW), ``make LEVEL=esu_beam_1g power-groups``
+   * - V6
+     - The four-state and sweep benches fix the core period at 1.111 ns, and
+       the F4 sweep's window defaults to 14.1 ns, so at 1.0 GHz it would
+       accept an opening 13.6 to 14.1 ns after the fall.
+     - low
+     - ``eco/bench_period.patch`` gives the benches the period as a
+       plusarg, 1.111 ns by default, in the grade's copy only. The F4
+       sweep checks 13.6 ns. The sweep bench also takes the width of its
+       phase search as a plusarg, since at 1.0 ns the clocks' edges meet at
+       phases 0.2 ns apart and the default 0.1 ns window missed some.
+     - ``make -f tests/link_sweep/link_sweep.mk link-sweeps-1g
+       f4-sweep-1g-fault``; the four-state runs at the grade's clocks
+   * - V7
+     - The partition's only path near its port budget is the command gate's
+       enable from ``bc_cmd_valid`` (+77.5 ps at 900 MHz, about +38 ps at
+       1.0 GHz with the 35% inside share), so moving the split outward
+       fails it and closes nothing else.
+     - low
+     - The 65/35 split stays.
+     - sign-off ``slack`` of ``esu_beam_1g`` (+61.8 ps; the enable path
+       +92.1 ps at SS)
+
+The plan review also found these sound: the drop split of 0.4% and 2.1%
+(0.29% and 1.97% were reached), the SRAM powers of 4.444 and 2.778 mW, the
+flat paths across the boundary, hold and shift, which do not depend on the
+core period, the bench's clock plusarg (its rate figure is exactly 1,000.0
+when every sample matches), and the beam outputs' 467 ps from the mean
+arrival, which needs the chip's tree balanced against the block's insertion
+delay.

@@ -14,10 +14,50 @@ Sign-off figures on this page come from the release run of commit
 ``120fd50`` (``make signoff RELEASE=1`` from a clean checkout, recorded in
 ``runs/release-1.0.rst``), and those of releases 1.1 to 1.4 from their
 release runs (``runs/release-1.1.rst``, ``runs/release-1.2.rst``,
-``runs/release-1.3.rst``, ``runs/release-1.4.rst``). Release 1.0's layouts equal those of the runs recorded in
+``runs/release-1.3.rst``, ``runs/release-1.4.rst``), and those of release 1.5
+from the working build of its closure (``runs/release-1.5-closure.rst``).
+Release 1.0's layouts equal those of the runs recorded in
 ``runs/signoff-final.rst``, whose figures are in ``runs/signoff.csv``. Pin
 places and sizes are read from the routed top (``build/esu/6_final.def``)
 and the two abstracts.
+
+Speed grades of release 1.5
+---------------------------
+
+Release 1.5 adds a 1.0 GHz grade of release 1.4 (:doc:`specification`,
+speed grade of release 1.5). The grade's top is the configuration ``esu_1g``,
+whose module and cell are still ``esu``, around eight copies of the partition
+``esu_beam_1g``. A chip chooses a grade by the block's GDS and views alone:
+
+* Both grades have one interface. ``handoff/esu_1g/esu.lef`` equals release
+  1.0's top abstract but for its header lines (``make LEVEL=esu_1g
+  eco-abstract``), and ``handoff/esu_beam_1g/esu_beam_1g.lef`` equals
+  ``esu_beam.lef`` but for its header and the cell name (``make
+  LEVEL=esu_beam_1g partition-abstract``). Sign-off's ``frozen`` check holds
+  ports, pins, pin order and outline of both levels to release 1.4's, so a
+  floorplan made for one grade takes the other.
+* The chip times the grade with the grade's own Liberty views and
+  constraints (``handoff/esu_1g/`` and ``handoff/esu_beam_1g/``), with
+  ``core_clk`` at 1.0 ns. The port budgets keep their times (0.722 ns for the
+  reference input, 0.5 ns for the beam outputs, 1.44 ns for the link) and the
+  other ports take half the period (0.5 ns).
+* The beam outputs leave 467 ps after the mean clock arrival at the block's
+  registers, which is 354 ps at SS (release 1.4: 375 ps). The chip's tree
+  must reach ``core_clk`` at the block with the insertion delay that the
+  Liberty views give, as for release 1.4.
+* The block draws 188.4 mW on the workload at TT, against 169.7 mW for
+  release 1.4, and its static drop is 1.97% at the top and 0.29% in a
+  partition, inside 2.5% per rail. Both rest on the SRAM placeholder views.
+* The link's bounds move with the clock ratio of 3.2. After ``core_rst_n``
+  falls, ``scen_rx_ready`` can stay high for at most N = 15.6 ns, and the
+  handshake completes within 131 ``core_clk`` cycles (131 ns) of the later
+  reset pin's rise, against 128 cycles (142.2 ns) at 900 MHz. The minimum
+  reset lengths stay four ``core_clk`` cycles (4.0 ns) and three ``scen_clk``
+  cycles (9.6 ns).
+* The reference capture registers are clocked about 46 ps before the
+  block's other port registers at SS (listed as an offset in the sign-off
+  configuration), which the reference input's 0.722 ns budget already
+  counts.
 
 Release 1.4
 -----------

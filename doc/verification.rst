@@ -830,6 +830,54 @@ Not checked
 * The four-state runs no longer check outputs between a domain's release and
   the link's opening, which release 1.2's runs did.
 
+Release 1.5
+-----------
+
+The 1.0 GHz grade (``esu_beam_1g``, ``esu_1g``) runs release 1.4's checks on
+its copy (``build/eco5/src``), whose benches take the core period from
+``+period_ns``. Sign-off runs every bench test of the locked testbench at
+``+period_ns=1.0`` on the RTL and both netlists, and its rate figure is
+1,000 MS/s. The RTL-to-RTL proof cannot give the checker an RTL as the
+candidate, so both RTLs are proved against one netlist of the grade's RTL,
+the top's partitions black boxes. Each check below fails on its fault
+target.
+
+=================================== ==================================================================
+target                              result
+=================================== ==================================================================
+``grade.mk equivalence-1g``         the grade's RTL equals release 1.4's at both levels; a copy with
+                                    one constant changed at each level fails (``equivalence-1g-fault``)
+``grade.mk reset-sim-1g``           the eleven four-state orders and the partition pass at 1.0 and
+                                    3.2 ns; both clears of ``scen_tx_last`` removed fail
+``grade.mk reset-sim-netlist-1g``   the final netlists pass in the eleven orders
+``link_sweep.mk f2-sweep-1g``       3,264 commands taken before a scenario reset, none lost
+``link_sweep.mk f4-sweep-1g``       24 short ``c_req`` lows, none opens the ports; ``scen_rx_ready``
+                                    last high 8.8 ns after a fall, against N = 13.6 ns; fails with an
+                                    8.0 ns window (``f4-sweep-1g-fault``)
+``memory_gate.mk``                  ``esu_beam_1g`` in lockstep with release 1.0's partition, no
+``lockstep-esu_beam_1g``            mismatch in 999,999 cycles
+``formal.mk prove-handshake-1.5``   the rules and the bound at three or four ``core_clk`` periods per
+                                    ``scen_clk`` period, below
+``make LEVEL=esu_1g flat-timing``   setup +15.8 ps at SS, hold +8.3 ps at FF, both modes
+``scan-flush``, ``check-floorplan`` both levels: chains flush, floorplan and spare rules pass, the
+``spare-fault``                     three spare faults fail
+``partition-abstract``,             both abstracts equal release 1.0's but for headers and the
+``eco-abstract``                    partition's cell name
+``clock-latency``,                  the partition's insertion delay; power by group against release
+``power-groups``                    1.4 at both levels
+=================================== ==================================================================
+
+``make -f tests/formal/formal.mk prove-handshake-1.5`` runs the same tasks on
+the 1.0 GHz grade's copy (``build/eco5/src``) with ``--clocks grade``, at which
+``scen_clk`` toggles every three or four steps. Safety, F2 with its seven
+lemmas, F3, F4 with ``--close-steps 26`` (N = 13.6 ns, 27.2 steps of 0.5 ns)
+and rise are proved. The bound is proved at 125 edges, the model's worst case,
+and fails at 124. F4 fails with ``--close-steps 22`` on a cycle 23 steps after
+the fall, the harness's latency at these clocks, and release 1.3's cases fail
+at steps 403, 184 and 284 with ``core_clk`` four times as fast. PDR runs
+without its anytime schedule, under which f4 once had no answer in 900 s. The
+target took 5.6 minutes on four threads, most of it in the bound (334 s).
+
 Mutants
 -------
 
