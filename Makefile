@@ -638,7 +638,7 @@ signoff:
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk ECO5_SOURCE_DIR=$(ECO5_SOURCE_DIR) lockstep-esu_beam_1g
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/link_sweep/link_sweep.mk ECO5_SOURCE_DIR=$(ECO5_SOURCE_DIR) link-sweeps-1g f4-sweep-1g-fault
 	$(CALLER_ENV) NUM_CORES=4 BUILD=$(BUILD) $(MAKE) -f tests/grade/grade.mk ECO4_SOURCE_DIR=$(ECO4_SOURCE_DIR) grade-checks
-	$(LEVEL_MAKE) LEVEL=esu_beam_1g all frozen-start scan-flush clock-latency partition-abstract
+	$(LEVEL_MAKE) LEVEL=esu_beam_1g all frozen-start scan-flush reset-sim clock-latency partition-abstract
 	$(SIGNOFF_RUN) signoff/esu_beam_1g.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_beam_1g
 	$(LEVEL_MAKE) LEVEL=esu_beam_1g power-groups check-floorplan spare-fault
 	$(LEVEL_MAKE) LEVEL=esu_1g all scan-flush
