@@ -588,6 +588,7 @@ ci:
 	cd $(BUILD)/eco4/src && python3 -m unittest -q model.test_esu_model
 	$(SIGNOFF_RUN) signoff/esu_beam3.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_beam3-function
 	$(SIGNOFF_RUN) signoff/esu4.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-esu4-function
+	$(LEVEL_MAKE) kit
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep-esu_beam3
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/link_sweep/link_sweep.mk link-sweeps
 	$(MAKE) -B grade-sdc
