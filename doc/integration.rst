@@ -42,7 +42,7 @@ whose module and cell are still ``esu``, around eight copies of the partition
   reference input, 0.5 ns for the beam outputs, 1.44 ns for the link) and the
   other ports take half the period (0.5 ns).
 * The beam outputs leave 467 ps after the mean clock arrival at the block's
-  registers, which is 354 ps at SS (release 1.4: 375 ps). The chip's tree
+  registers, which is 354 ps at SS (release 1.4: 364 ps). The chip's tree
   must reach ``core_clk`` at the block with the insertion delay that the
   Liberty views give, as for release 1.4.
 * The block draws 188.4 mW on the workload at TT, against 169.7 mW for

@@ -10,7 +10,11 @@ cell ``esu``) are laid out anew with release 1.0's outlines, floorplans and
 pins, so that a chip takes either grade on one floorplan. The sign-off
 configurations ``esu_beam_1g`` and ``esu_1g`` have locked limits of their
 own. Release 1.4 stays the 900 MHz grade, and releases 1.0 to 1.4 are
-unchanged.
+unchanged. The candidate is commit ``5489cdb``. Its release run gave SIGNOFF
+PASS for the eight earlier configurations and, in steps run by hand after
+the run stopped on an undecided task of release 1.4's proof, for both grade
+configurations (``runs/release-1.5.rst``). The grade is signed off once one
+release run passes whole.
 
 What changed
 ------------
@@ -72,8 +76,8 @@ were: the clock tree step sources the scripts named by ``POST_TREE_TCL``
 Figures
 -------
 
-From the working build, which the release run rebuilds (power and drop are
-estimates on the SRAM views):
+From the working build, which the release run rebuilt byte for byte (power
+and drop are estimates on the SRAM views):
 
 ==================================== ==================== ====================
 figure                               ``esu_beam_1g``      ``esu_1g``
@@ -103,4 +107,6 @@ Known limits
 * The reopening times after a core reset (111 to 114 cycles at 900 MHz) were
   not measured again at 1.0 GHz.
 * Power rests on the SRAM placeholder views, as in releases 1.3 and 1.4.
+* F4 of release 1.4's handshake proof gave no answer within 900 s in the
+  release run, which therefore did not pass whole.
 * Open items of release 1.4 stand as listed in its release note.
