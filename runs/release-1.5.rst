@@ -34,11 +34,14 @@ expected::
    SIGNOFF PASS esu_beam_1g: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS esu_1g: 32 passed; not applicable: antenna, faults
 
-This is therefore not the one clean run that signs release 1.5 off. F4 of
-release 1.4's proof must first decide within its limit every time: PDR's
-time on it varies from under a minute to over 15 minutes on this machine,
-and a run of the same task with PDR's anytime schedule off proved it in
-861 s.
+This is therefore not the one clean run that signs release 1.5 off. PDR's
+time on F4 under its anytime schedule follows the machine's load: 40 s in a
+run alone, more than 900 s in this run, and 824 s when
+``prove-handshake-1.4`` was run again in the same build after it, beside
+the grade's steps, where all 18 tasks then came out as expected. The same
+task with the anytime schedule off took 861 s. Commit ``RELEASE_NEXT`` gives
+release 1.4's F4 a limit of 2,400 s and changes nothing else; the next
+release run starts from it.
 
 Releases 1.0 to 1.4 rebuilt byte for byte: the synthesized netlists and the
 final DEF, netlist and GDS of ``esu_beam``, ``esu``, ``esu_eco``,

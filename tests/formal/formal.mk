@@ -76,6 +76,9 @@ HANDSHAKE_CLOSE_STEPS := 24
 HANDSHAKE_SHORT_BOUND := 112
 HANDSHAKE_SECONDS ?= 900
 HANDSHAKE_14 := $(HANDSHAKE) --rtl build/eco4/src/rtl --seconds $(HANDSHAKE_SECONDS)
+# PDR's time on F4 follows the machine's load under its anytime schedule:
+# 40 s alone, 824 s and more than 900 s beside a release run
+HANDSHAKE_F4_SECONDS ?= 2400
 
 .PHONY: prove-handshake-1.4 handshake-1.4-f2 handshake-1.4-checks
 prove-handshake-1.4:
@@ -100,8 +103,8 @@ handshake-1.4-checks:
 	done
 	$(HANDSHAKE_14) --task safety --expect pass --work $(HANDSHAKE_DIR)/release-1.4-safety
 	$(HANDSHAKE_14) --task f3 --clocks specified --expect pass --work $(HANDSHAKE_DIR)/release-1.4-f3
-	$(HANDSHAKE_14) --task f4 --clocks specified --close-steps $(HANDSHAKE_CLOSE_STEPS) --expect pass \
-	  --work $(HANDSHAKE_DIR)/release-1.4-f4
+	$(HANDSHAKE_14) --task f4 --clocks specified --close-steps $(HANDSHAKE_CLOSE_STEPS) --seconds $(HANDSHAKE_F4_SECONDS) \
+	  --expect pass --work $(HANDSHAKE_DIR)/release-1.4-f4
 	$(HANDSHAKE_14) --task f4 --clocks specified --close-steps 18 --expect fail --work $(HANDSHAKE_DIR)/release-1.4-f4-close-18
 	$(HANDSHAKE_14) --task rise --clocks specified --expect pass --work $(HANDSHAKE_DIR)/release-1.4-rise
 	$(HANDSHAKE_14) --task bound --clocks specified --bound $(HANDSHAKE_BOUND) --expect pass --work $(HANDSHAKE_DIR)/release-1.4-bound
