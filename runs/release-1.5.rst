@@ -39,7 +39,7 @@ time on F4 under its anytime schedule follows the machine's load: 40 s in a
 run alone, more than 900 s in this run, and 824 s when
 ``prove-handshake-1.4`` was run again in the same build after it, beside
 the grade's steps, where all 18 tasks then came out as expected. The same
-task with the anytime schedule off took 861 s. Commit ``RELEASE_NEXT`` gives
+task with the anytime schedule off took 861 s. Commit ``d720ae0`` gives
 release 1.4's F4 a limit of 2,400 s and changes nothing else; the next
 release run starts from it.
 
