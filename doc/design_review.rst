@@ -892,7 +892,9 @@ corrected for each finding.
        command's execution cycle, and the link's timings are derived again.
      - ``make -f tests/grade/grade.mk equivalence-1g`` and its fault; every
        bench test at ``+period_ns=1.0`` (sign-off ``bench`` and
-       ``gatesim`` of both levels)
+       ``gatesim`` of both levels); the F4 sweep at 1.0 GHz, in which the
+       ports reopen 112 to 115 cycles after a core reset alone (112 to 114
+       in the same sweep at 900 MHz)
    * - V4
      - The locked testbench instantiates ``esu dut``, so a top renamed
        ``esu_1g`` elaborates neither RTL nor netlist under it.

@@ -51,7 +51,9 @@ whose module and cell are still ``esu``, around eight copies of the partition
 * The link's bounds move with the clock ratio of 3.2. After ``core_rst_n``
   falls, ``scen_rx_ready`` can stay high for at most N = 15.6 ns, and the
   handshake completes within 131 ``core_clk`` cycles (131 ns) of the later
-  reset pin's rise, against 128 cycles (142.2 ns) at 900 MHz. The minimum
+  reset pin's rise, against 128 cycles (142.2 ns) at 900 MHz. After a core
+  reset alone the ports reopen 112 to 115 cycles after the pin rises in the
+  F4 sweep at 1.0 GHz (112 to 114 in the same sweep at 900 MHz). The minimum
   reset lengths stay four ``core_clk`` cycles (4.0 ns) and three ``scen_clk``
   cycles (9.6 ns).
 * The reference capture registers are clocked about 46 ps before the

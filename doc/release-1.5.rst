@@ -34,7 +34,9 @@ execution cycle, but the cycles in which commands arrive and in which the
 ports reopen move with the clock ratio of 3.2. The bounds of the link's reset
 rules are derived again in :doc:`specification` (speed grade of release 1.5):
 N is 15.6 ns and the handshake completes within 131 ``core_clk`` cycles
-(131 ns) of the later reset pin's rise. No wait count changed. The plan's
+(131 ns) of the later reset pin's rise. After a core reset alone the ports
+reopen 112 to 115 cycles after the pin rises in the F4 sweep at 1.0 GHz,
+against 112 to 114 at 900 MHz. No wait count changed. The plan's
 review findings V1 to V7 are in :doc:`design_review` with their covering runs,
 and the notes for a chip team in :doc:`integration`.
 
@@ -104,8 +106,6 @@ Known limits
 * The handshake proof's safety task runs at the grade's clocks only. Its
   free-clock model allows at most three periods of either clock per period
   of the other and does not cover 3.2.
-* The reopening times after a core reset (111 to 114 cycles at 900 MHz) were
-  not measured again at 1.0 GHz.
 * Power rests on the SRAM placeholder views, as in releases 1.3 and 1.4.
 * F4 of release 1.4's handshake proof gave no answer within 900 s in the
   release run, which therefore did not pass whole.
