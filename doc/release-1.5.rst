@@ -103,9 +103,9 @@ Known limits
   hold delay and the clock check's window again.
 * The second stage of the reference input is the top's worst path, with
   +27.7 ps at sign-off and +15.8 ps in flat timing.
-* The handshake proof's safety task runs at the grade's clocks only. Its
-  free-clock model allows at most three periods of either clock per period
-  of the other and does not cover 3.2.
+* The handshake proof's safety task with free clocks up to a ratio of four,
+  which covers 3.2, was added to ``prove-handshake-1.5`` after the release
+  run and has been run on its own only.
 * Power rests on the SRAM placeholder views, as in releases 1.3 and 1.4.
 * F4 of release 1.4's handshake proof gave no answer within 900 s in the
   release run, which therefore did not pass whole.

@@ -878,6 +878,15 @@ at steps 403, 184 and 284 with ``core_clk`` four times as fast. PDR runs
 without its anytime schedule, under which f4 once had no answer in 900 s. The
 target took 5.6 minutes on four threads, most of it in the bound (334 s).
 
+The target's task ``handshake-1.5-free`` proves safety on the grade's copy
+with free clocks that toggle at least once every four steps (``--clocks
+free4``), so that either clock may run up to four times as fast as the other
+and drift freely within that; it covers the ratio of 3.2, which the
+three-step model of earlier releases does not. Release 1.1's RTL must fail
+it, and fails at step 20 as in the three-step model. The proof took 90 to
+100 s alone. The task was added after the release run of ``b7f3017`` and was
+run on its own (``runs/release-1.5.rst``).
+
 Mutants
 -------
 

@@ -128,11 +128,21 @@ HANDSHAKE_GRADE_SHORT_BOUND := 124
 HANDSHAKE_GRADE_CLOSE_STEPS := 26
 HANDSHAKE_15 := $(HANDSHAKE) --rtl build/eco5/src/rtl --clocks grade --no-anytime --seconds $(HANDSHAKE_SECONDS)
 
-.PHONY: prove-handshake-1.5 handshake-1.5-f2 handshake-1.5-checks handshake-1.5-bound handshake-1.5-controls
+.PHONY: prove-handshake-1.5 handshake-1.5-f2 handshake-1.5-checks handshake-1.5-bound handshake-1.5-controls \
+  handshake-1.5-free
 prove-handshake-1.5:
-	$(MAKE) eco3-source eco5-source
+	$(MAKE) eco-source eco3-source eco5-source
 	$(MAKE) -f tests/formal/formal.mk -j4 handshake-1.5-f2 handshake-1.5-checks handshake-1.5-bound \
-	  handshake-1.5-controls
+	  handshake-1.5-controls handshake-1.5-free
+
+# Safety with free clocks, either up to four times the other's rate, which
+# holds any ratio from 1/4 to 4 (3.2 in the grade) and every drift between
+# them; release 1.1's RTL must fail it, as it fails the three-times model.
+handshake-1.5-free:
+	$(HANDSHAKE) --rtl build/eco/src/rtl --task safety --clocks free4 --seconds $(HANDSHAKE_SECONDS) --expect fail \
+	  --work $(HANDSHAKE_DIR)/release-1.1-free4
+	$(HANDSHAKE) --rtl build/eco5/src/rtl --task safety --clocks free4 --no-anytime --seconds $(HANDSHAKE_SECONDS) \
+	  --expect pass --work $(HANDSHAKE_DIR)/release-1.5-free4
 
 handshake-1.5-f2:
 	for lemma in $(HANDSHAKE_F2_LEMMAS); do \

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Proofs of the link handshake's power-up rule on one copy of the RTL.
 
-safety: no take or respond enable before a completed handshake, by PDR.
+safety: no take or respond enable before a completed handshake, by PDR, with
+free clocks (either clock up to three times the other's rate, or four with
+--clocks free4) or at fixed clocks.
 rise: the state at the later reset pin's rise lies in a stated set, by PDR.
 bound: from every state of that set the link opens within --bound edges, by a
 bounded model check of 2 * bound + 6 steps, which covers them at the
@@ -122,7 +124,7 @@ def sby_config(options, rtl):
         found = re.search(rf"{name}\s*=\s*\d*'d(\d+)", (rtl / "link_core_control.sv").read_text())
         if found:
             counts += f"-set {name} {found.group(1)} "
-    toggle = "-set TOGGLE 4 " if options.clocks == "grade" else ""
+    toggle = "-set TOGGLE 4 " if options.clocks in ("grade", "free4") else ""
     defines = " ".join(defines)
     depth = options.depth or CASE_DEPTH.get(options.task)
     if options.task == "case":
@@ -216,8 +218,9 @@ def main():
     parser.add_argument("--expect", choices=["pass", "fail"], required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--bound", type=int, default=255, help="core_clk edges after the later reset")
-    parser.add_argument("--clocks", choices=["free", "specified", "grade"], default="free",
-                        help="free: either clock up to three times the other's rate; specified: scen_clk two to three "
+    parser.add_argument("--clocks", choices=["free", "free4", "specified", "grade"], default="free",
+                        help="free: either clock up to three times the other's rate; free4: up to four times; "
+                             "specified: scen_clk two to three "
                              "core_clk periods; grade: scen_clk three to four core_clk periods (1.0 ns core_clk)")
     parser.add_argument("--depth", type=int, help="steps of a case's bounded check")
     parser.add_argument("--close-steps", type=int, default=24,
@@ -226,7 +229,7 @@ def main():
     parser.add_argument("--anytime", action=argparse.BooleanOptionalAction, default=True,
                         help="PDR's anytime schedule over the assertions")
     options = parser.parse_args()
-    if (options.task in RULE_TASKS or options.task in F2_LEMMA_TASKS) and options.clocks == "free":
+    if (options.task in RULE_TASKS or options.task in F2_LEMMA_TASKS) and options.clocks.startswith("free"):
         parser.error(f"{options.task} holds at fixed clocks only (--clocks specified or grade)")
 
     name = options.task if options.clocks == "free" else f"{options.task}_{options.clocks}"
