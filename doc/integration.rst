@@ -15,7 +15,8 @@ Sign-off figures on this page come from the release run of commit
 ``runs/release-1.0.rst``), and those of releases 1.1 to 1.4 from their
 release runs (``runs/release-1.1.rst``, ``runs/release-1.2.rst``,
 ``runs/release-1.3.rst``, ``runs/release-1.4.rst``), and those of release 1.5
-from the working build of its closure (``runs/release-1.5-closure.rst``).
+from its release run (``runs/release-1.5.rst``), whose layouts equal those of
+its closure (``runs/release-1.5-closure.rst``).
 Release 1.0's layouts equal those of the runs recorded in
 ``runs/signoff-final.rst``, whose figures are in ``runs/signoff.csv``. Pin
 places and sizes are read from the routed top (``build/esu/6_final.def``)

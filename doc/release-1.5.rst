@@ -10,11 +10,9 @@ cell ``esu``) are laid out anew with release 1.0's outlines, floorplans and
 pins, so that a chip takes either grade on one floorplan. The sign-off
 configurations ``esu_beam_1g`` and ``esu_1g`` have locked limits of their
 own. Release 1.4 stays the 900 MHz grade, and releases 1.0 to 1.4 are
-unchanged. The candidate is commit ``5489cdb``. Its release run gave SIGNOFF
-PASS for the eight earlier configurations and, in steps run by hand after
-the run stopped on an undecided task of release 1.4's proof, for both grade
-configurations (``runs/release-1.5.rst``). The grade is signed off once one
-release run passes whole.
+unchanged. The release is commit ``b7f3017``, whose release run from a clean
+clone gave SIGNOFF PASS for all ten configurations, rebuilt releases 1.0 to
+1.4 byte for byte and passed every own check (``runs/release-1.5.rst``).
 
 What changed
 ------------
@@ -108,5 +106,6 @@ Known limits
   run and has been run on its own only.
 * Power rests on the SRAM placeholder views, as in releases 1.3 and 1.4.
 * F4 of release 1.4's handshake proof gave no answer within 900 s in the
-  release run, which therefore did not pass whole.
+  first release run, at ``5489cdb``; its limit is now 2,400 s, and it took
+  522 s in the release run.
 * Open items of release 1.4 stand as listed in its release note.

@@ -61,6 +61,7 @@ grade, partition (PASS)             esu_beam_1g sign-off   +0.062 0      +0.007 
 grade, top, flow unchanged          esu_1g      slack      -0.004 -0.010 n/a     n/a       n/a   n/a          ``release-1.5-closure.rst``
 grade, top, reference clock (PASS)  esu_1g      sign-off   +0.028 0      +0.008  0         0     3,170        ``release-1.5-closure.rst``
 release run 1.5, stopped on 1.4 F4  all 1.0-1.4 sign-off   n/a    n/a    n/a     n/a       n/a   n/a          ``release-1.5.rst``
+release run 1.5, whole (PASS)       all ten     sign-off   n/a    n/a    n/a     n/a       n/a   n/a          ``release-1.5.rst``
 release 1.5, partition (PASS)       esu_beam_1g sign-off   +0.062 0      +0.007  0         0     3,922        ``release-1.5.rst``
 release 1.5, top (PASS)             esu_1g      sign-off   +0.028 0      +0.008  0         0     3,170        ``release-1.5.rst``
 =================================== =========== ========== ====== ====== ======= ========= ===== ============ ==============================

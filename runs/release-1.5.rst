@@ -1,17 +1,14 @@
 Release 1.5 sign-off run
 ========================
 
-``make signoff RELEASE=1`` was run in a fresh clone of commit ``5489cdb``,
+``make signoff RELEASE=1`` was run in a fresh clone of commit ``b7f3017``,
 made beside the locked limits so that the ``lock`` check compared them, with
-an empty build folder and 8 threads. It rebuilt releases 1.0 to 1.4, made
-the grade's copy, built ``esu_beam_1g`` and ``esu_1g`` from the RTL to GDS,
-ran sign-off at the release bars on all ten configurations, and ran the
-project's own checks, with the grade's handshake proof last. It ran for 125
-minutes (with CI beside it for 19 of them) and ended with exit status 2
-before the grade's steps: all eight configurations of releases 1.0 to 1.4
-gave SIGNOFF PASS and their own checks passed, but in release 1.4's
-handshake proof the F4 task gave no answer within its limit of 900 s, where
-release 1.4's own run had proved it::
+an empty build folder and 8 threads; the only other jobs on the machine were
+single-thread proofs of the link handshake in its first 15 minutes. It rebuilt
+releases 1.0 to 1.4, made the grade's copy, built ``esu_beam_1g`` and
+``esu_1g`` from the RTL to GDS, ran sign-off at the release bars on all ten
+configurations, and ran the project's own checks, with the grade's handshake
+proof last. It ran for 151 minutes (2:31:19) and ended with exit status 0::
 
    SIGNOFF PASS esu_beam: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS esu: 32 passed; not applicable: frozen, antenna
@@ -21,27 +18,13 @@ release 1.4's own run had proved it::
    SIGNOFF PASS esu3: 32 passed; not applicable: antenna, faults
    SIGNOFF PASS esu_beam3: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS esu4: 32 passed; not applicable: antenna, faults
-   handshake f4 on build/eco4/src/rtl: NO ANSWER
-   handshake f4: NOT as expected (pass expected)
-   make: *** [Makefile:636: signoff] Error 2
-
-The target's remaining steps, those of the grade, were then run one by one
-in the same clone and build with the same commands (28 minutes). Both grade
-configurations gave SIGNOFF PASS at the release bars, every own check of
-the grade passed, and the grade's handshake proof gave all 18 tasks as
-expected::
-
    SIGNOFF PASS esu_beam_1g: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS esu_1g: 32 passed; not applicable: antenna, faults
 
-This is therefore not the one clean run that signs release 1.5 off. PDR's
-time on F4 under its anytime schedule follows the machine's load: 40 s in a
-run alone, more than 900 s in this run, and 824 s when
-``prove-handshake-1.4`` was run again in the same build after it, beside
-the grade's steps, where all 18 tasks then came out as expected. The same
-task with the anytime schedule off took 861 s. Commit ``d720ae0`` gives
-release 1.4's F4 a limit of 2,400 s and changes nothing else; the next
-release run starts from it.
+Every own check passed, and both handshake proofs gave all 18 of their tasks
+as expected; F4 of release 1.4's proof took 522 s, inside its limit of
+2,400 s. The checks that must fail did so: the scan, reset, Vt and spare
+faults, release 1.3's sweeps and the F4 sweep fault at 1.0 GHz.
 
 Releases 1.0 to 1.4 rebuilt byte for byte: the synthesized netlists and the
 final DEF, netlist and GDS of ``esu_beam``, ``esu``, ``esu_eco``,
@@ -50,7 +33,20 @@ equal those of the working build, whose layouts are release 1.4's release
 run's, and ``rebuilt`` passed on the committed views of all eight. The same
 four files of ``esu_beam_1g`` and ``esu_1g`` equal those of the working
 build recorded in ``runs/release-1.5-closure.rst`` (40 files in all), and
-``record`` passed against their figures in ``runs/signoff.csv``.
+``record`` passed against their figures in ``runs/signoff.csv``, so the
+grade's figures below are those of that closure.
+
+Earlier run at ``5489cdb``
+--------------------------
+
+The first release run of the grade, from a clean clone of ``5489cdb`` (125
+minutes, with CI beside it for 19 of them), gave SIGNOFF PASS for releases
+1.0 to 1.4 and rebuilt them byte for byte, but ended with exit status 2 when
+F4 of release 1.4's handshake proof gave no answer within its then limit of
+900 s. PDR's time on that task under its anytime schedule follows the
+machine's load (40 s alone, 824 s beside the grade's steps). The grade's
+steps, run by hand in the same build, all passed. Commit ``d720ae0`` gave
+release 1.4's F4 a limit of 2,400 s and changed nothing else.
 
 Release 1.5
 -----------
@@ -106,7 +102,20 @@ handshake proof at the grade's clocks   all 18 tasks as expected: release 1.3's 
 ======================================= ==================================================
 
 The own checks of releases 1.0 to 1.4 ran as in release 1.4's run and
-passed, except F4 of release 1.4's handshake proof, above.
+passed. In the F4 sweep at 1.0 GHz the ports reopened 112 to 115
+``core_clk`` cycles after a core reset alone, against 112 to 114 in release
+1.4's sweep at 900 MHz in the same run.
+
+Added after the run
+-------------------
+
+Commit ``0514e91`` adds ``handshake-1.5-free`` to ``prove-handshake-1.5``:
+safety on the grade's copy with free clocks that toggle at least once every
+four steps, so either clock may run up to four times as fast as the other,
+which covers the ratio of 3.2. It was not part of this run. Run on its own in
+the working build: release 1.5's RTL PASS (safety proved, 100 s), release
+1.1's RTL FAIL at step 20 as it must (the take and respond enables open
+before a completed handshake).
 
 CI
 --
@@ -114,4 +123,5 @@ CI
 CI failed from a clean clone of ``5489cdb``: with the partition's placement
 moved to the grade, nothing made the kit copy before the lockstep test read
 its cell models. Commit ``f5acdd3`` makes it first and changes nothing else,
-and CI passed from a clean clone of it in 19.0 minutes, beside this run.
+and CI passed from a clean clone of it in 19.0 minutes, beside the run at
+``5489cdb``.
