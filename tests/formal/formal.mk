@@ -35,12 +35,9 @@ PROVE_14 := python3 tests/formal/prove.py --work $(FORMAL_DIR)/release-1.4 --sec
   --design build/eco4/src/design.json --top esu_beam3 --rtl build/eco4/src/rtl
 
 .PHONY: prove-survivors-1.4 $(addprefix prove-1.4-,$(SURVIVORS_14))
-# beam-97 runs alone first: its operand group 0 decided in 593 s alone and
-# stayed undecided past 1,800 s with three proofs beside it
 prove-survivors-1.4:
 	$(MAKE) eco4-source
-	$(MAKE) -f tests/formal/formal.mk prove-1.4-beam-97
-	$(MAKE) -f tests/formal/formal.mk -j4 $(addprefix prove-1.4-,$(filter-out beam-97,$(SURVIVORS_14)))
+	$(MAKE) -f tests/formal/formal.mk -j4 $(addprefix prove-1.4-,$(SURVIVORS_14))
 
 $(addprefix prove-1.4-,$(SURVIVORS_14)): prove-1.4-%:
 	$(PROVE_14) $*
