@@ -319,5 +319,10 @@ every check decided). So every survivor of release 1.4 but mutant 12
 on release 1.4's own RTL, but not all in one run: ``prove-survivors-1.4``
 failed in all three runs of the whole target, twice on ``beam-97``, whose
 operand group 0 stayed undecided for 1,446 and 2,204 s with three other
-proofs beside it. That target is a listed miss; the time a check takes varies from
-run to run with the load and the correspondence reached.
+proofs beside it. A fourth run (D, at ``7891d85``) ran ``beam-97`` alone
+ahead of the other seven, with CI beside it only for its last 15 minutes: its
+outputs were equivalent in 516 s, but operand group 0 stayed undecided
+(2,576 s), so the target stopped there. Running it alone does not decide it
+either, and that schedule was taken back. That target is a listed miss; the
+time a check takes varies from run to run with the load and the
+correspondence reached.
