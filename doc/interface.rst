@@ -116,7 +116,8 @@ address  name         fields                             reset
 0x10     CLEAR        write only, reads 0:                —
                       [0] STEP_LIMIT, [1] ERROR_COUNT,
                       [2] IGNORED_COUNT, [3] partitions'
-                      sticky status
+                      sticky status, [4] LOCK_LOST
+                      (from release 1.6)
 ======== ============ ================================== =====================
 
 Clamping applies to the field's bits: writing 0x40 to GAP_MIN gives 8, and
@@ -136,7 +137,7 @@ Read by STATUS_READ.
 address  name           fields
 ======== ============== ==================================================
 0x00     TRACKER        [0] LOCKED, [1] ACQUIRING, [2] STEP_LIMIT,
-                        [3] chirp active
+                        [3] chirp active, [4] LOCK_LOST (from release 1.6)
 0x01     BEAM_STATUS    status[3:0] of beam b in [4b+3:4b]
 0x02     ERROR_COUNT    [15:0], saturating
 0x03     IGNORED_COUNT  [15:0], saturating
@@ -146,6 +147,18 @@ address  name           fields
 0x07     K_HIGH         est0 k[47:32], sign-extended
 0x08     CHIRP_LENGTH   length of the last chirp [15:0]
 ======== ============== ==================================================
+
+``STEP_LIMIT`` and ``LOCK_LOST`` are sticky. ``LOCK_LOST`` (from release 1.6)
+is set in the cycle after ``LOCKED`` falls other than by a core reset and
+cleared by ``CLEAR`` bit 4; a loss in the cycle of the clear leaves it set,
+and a core reset clears it. ``LOCKED`` falls only when the tracker returns to
+ACQUIRE, 64 bad usable samples after a loss, counted across chirps. A loss in
+a chirp's last 64 usable samples is therefore flagged in a later chirp, and
+not at all if the next chirp pulls in again before 64 bad samples. A host
+that finds the bit set should also discard the chirp before the one in which
+it was set. Before release 1.6 a loss showed only as ``LOCKED`` low, which
+lasted 113 to 160 samples in the bench's relock windows, so a host that
+polled less often than about every 80 samples could miss it.
 
 Where requests meet
 -------------------
