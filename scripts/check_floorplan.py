@@ -255,16 +255,36 @@ SPARE_NAME = re.compile(r"spare_(\d+)_")
 SPARE_EXEMPTION = "spare_* flops exempt as ECO spares (D, SI and SE tied, off the chains by design)"
 
 
-def spare_flops(design):
-    return {name for name, component in design.components.items() if component[0].startswith("SDFH") and SPARE_NAME.match(plain(name))}
+def read_used_spares(path):
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 3 or not SPARE_NAME.match(plain(fields[0])):
+            raise SystemExit(f"{path}:{number}: not 'INSTANCE MASTER ROLE' of a spare_* cell: {line.strip()}")
+        if plain(fields[0]) in used:
+            raise SystemExit(f"{path}:{number}: {fields[0]} listed twice")
+        used[plain(fields[0])] = (fields[1], fields[2])
+    if not used:
+        raise SystemExit(f"{path}: no used spare listed")
+    return used
 
 
-def exempted(text, spares):
+def spare_flops(design, used=()):
+    return {name for name, component in design.components.items()
+            if component[0].startswith("SDFH") and SPARE_NAME.match(plain(name)) and plain(name) not in used}
+
+
+def exempted(text, spares, held=()):
+    if held:
+        text += f", {len(held)} used spare flops held as scan flops"
     return f"{text}, with {len(spares)} {SPARE_EXEMPTION}" if spares else text
 
 
-def check_chains(checker, settings, design):
-    spares = spare_flops(design)
+def check_chains(checker, settings, design, used=()):
+    spares = spare_flops(design, used)
+    held = spare_flops(design) - spares
     scan_flops = {name for name, component in design.components.items() if component[0].startswith("SDFH")} - spares
     plain_flops = sorted(name for name, component in design.components.items() if re.match(r"(DFF|SDFL)", component[0]))
     checker.check(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} are not)")
@@ -287,7 +307,7 @@ def check_chains(checker, settings, design):
 
     enable_nets = set(followed(design.pins["scan_en"]["net"])) if "scan_en" in design.pins else set()
     off_enable = sorted(flop for flop in scan_flops if pin_net.get((flop, "SE")) not in enable_nets)
-    checker.check(not off_enable, exempted(f"every scan enable on the scan_en tree ({len(off_enable)} are not)", spares))
+    checker.check(not off_enable, exempted(f"every scan enable on the scan_en tree ({len(off_enable)} are not)", spares, held))
 
     chains = int(settings["SCAN_CHAINS"])
     visited = set()
@@ -316,7 +336,7 @@ def check_chains(checker, settings, design):
         checker.check(ended and length > 0, f"chain {chain}: scan_in[{chain}] through {length} flops to scan_out[{chain}]")
     if lengths:
         checker.check(max(lengths) - min(lengths) <= 1, f"chains balanced ({', '.join(map(str, lengths))})")
-    checker.check(visited == scan_flops, exempted(f"{len(visited)} of {len(scan_flops)} scan flops on a chain", spares))
+    checker.check(visited == scan_flops, exempted(f"{len(visited)} of {len(scan_flops)} scan flops on a chain", spares, held))
 
 
 PARTITION_MASTER = "esu_beam"
@@ -695,11 +715,13 @@ def partition_chains(checker, path, directions):
     return lengths
 
 
-def check_top_chains(checker, settings, design, directions, lengths, partitions):
+def check_top_chains(checker, settings, design, directions, lengths, partitions, used_spares=()):
     connections = Connections(design, directions)
     lockup_master = settings["SCAN_LOCKUP_CELL"]
-    spares = spare_flops(design)
-    spare_gates = {name for name, component in design.components.items() if component[0].startswith("ICG") and SPARE_NAME.match(plain(name))}
+    spares = spare_flops(design, used_spares)
+    held = spare_flops(design) - spares
+    spare_gates = {name for name, component in design.components.items()
+                   if component[0].startswith("ICG") and SPARE_NAME.match(plain(name)) and plain(name) not in used_spares}
     flops = {name for name, component in design.components.items() if component[0].startswith("SDFH")} - spares
     latches = {name for name, component in design.components.items() if re.match(r"(DHL|DLL)", component[0])}
     plain_flops = sorted(plain(name) for name, component in design.components.items() if re.match(r"(DFF|SDFL)", component[0]))
@@ -710,6 +732,8 @@ def check_top_chains(checker, settings, design, directions, lengths, partitions)
     takers += [(name, "scan_en") for name, component in partitions.values()]
     off_enable = sorted(plain(name) for name, pin in takers if connections.pin_net.get((name, pin)) not in enables)
     text = f"every scan enable of {len(takers)} flops, clock gates and partitions on the scan_en tree ({len(off_enable)} are not)"
+    if held:
+        text += f", {len(held)} used spare flops among them"
     if spares or spare_gates:
         text += f", with {len(spares)} spare_* flops and {len(spare_gates)} spare_* clock gates exempt as ECO spares (inputs tied, off the chains by design)"
     checker.check(not off_enable, text)
@@ -767,7 +791,7 @@ def check_top_chains(checker, settings, design, directions, lengths, partitions)
     segments = {(name, f"scan_out[{index}]") for name, component in partitions.values() for index in range(len(lengths))}
     print(f"  info  chain lengths {', '.join(map(str, chain_lengths))}")
     checker.check(set(used) == segments and all(count == 1 for count in used.values()), f"{len(used)} of {len(segments)} partition chains on a chain, each once")
-    checker.check(flops <= visited, exempted(f"{len(flops & visited)} of {len(flops)} top scan flops on a chain", spares))
+    checker.check(flops <= visited, exempted(f"{len(flops & visited)} of {len(flops)} top scan flops on a chain", spares, held))
     checker.check(latches <= visited, f"{len(latches & visited)} of {len(latches)} latches are lockup latches on a chain")
 
 
@@ -781,7 +805,7 @@ def centre(component, sizes):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
-def check_spares(checker, spare_settings, design, sizes, classes, directions, regions=None):
+def check_spares(checker, spare_settings, design, sizes, classes, directions, regions=None, used=None):
     missing = [key for key in SPARE_KEYS if key not in spare_settings]
     checker.check(not missing, f"spare settings complete ({', '.join(missing) + ' missing' if missing else ', '.join(SPARE_KEYS)})")
     if missing:
@@ -825,18 +849,23 @@ def check_spares(checker, spare_settings, design, sizes, classes, directions, re
 
     # ties: every input on the group's own tie cells, but for the flops' clocks
     connections = Connections(design, directions)
+    if used is not None:
+        check_used_spares(checker, used, spares, ties, connections, directions)
     untied = []
     for index, members in sorted(groups.items()):
         tie_nets = {connections.pin_net.get((name, pin)) for name, component in members.items() if component[0] in ties
                     for pin, direction in directions.get(component[0], {}).items() if direction == "OUTPUT"}
         tie_nets.discard(None)
         for name, component in members.items():
+            if used and plain(name) in used:
+                continue
             for pin, direction in directions.get(component[0], {}).items():
                 if direction != "INPUT" or (pin == "CLK" and component[0].startswith("SDFH")):
                     continue
                 if connections.pin_net.get((name, pin)) not in tie_nets:
                     untied.append(f"{plain(name)}/{pin}")
-    checker.check(not untied, f"every spare input on its group's tie cells, the flops' clocks aside ({len(untied)} not{': ' + ', '.join(untied[:5]) if untied else ''})")
+    whose = f"every spare input outside the {len(used)} used spares" if used else "every spare input"
+    checker.check(not untied, f"{whose} on its group's tie cells, the flops' clocks aside ({len(untied)} not{': ' + ', '.join(untied[:5]) if untied else ''})")
 
     # each spare flop on the clock of the nearest working flop
     working = [(centre(component, sizes), name) for name, component in design.components.items()
@@ -894,6 +923,26 @@ def check_spares(checker, spare_settings, design, sizes, classes, directions, re
     return spares
 
 
+def check_used_spares(checker, used, spares, ties, connections, directions):
+    found = {plain(name): component for name, component in spares.items()}
+    wrong = [f"{name} {'missing' if name not in found else found[name][0]}" for name, (master, role) in sorted(used.items())
+             if name not in found or found[name][0] != master]
+    roles = Counter(role for master, role in used.values())
+    checker.check(not wrong, f"{len(used)} used spares in the layout with their listed cells ({', '.join(f'{role} {count}' for role, count in sorted(roles.items()))}; {len(wrong)} not{': ' + ', '.join(wrong[:5]) if wrong else ''})")
+
+    # A spare counts as used once an output drives a load, so a spare left
+    # off the list fails here even where its inputs are still on the ties.
+    def drives(name):
+        outputs = [pin for pin, direction in directions.get(spares[name][0], {}).items() if direction == "OUTPUT"]
+        nets = {connections.pin_net.get((name, pin)) for pin in outputs} - {None}
+        return any(connections.loads.get(net) or net in connections.ports for net in nets)
+
+    idle = sorted(plain(name) for name in spares if plain(name) in used and spares[name][0] not in ties and not drives(name))
+    checker.check(not idle, f"every used spare drives a load ({len(idle)} not{': ' + ', '.join(idle[:5]) if idle else ''})")
+    unlisted = sorted(plain(name) for name in spares if plain(name) not in used and spares[name][0] not in ties and drives(name))
+    checker.check(not unlisted, f"no spare outside the used list drives a load, ties aside ({len(unlisted)} do{': ' + ', '.join(unlisted[:5]) if unlisted else ''})")
+
+
 def check_spares_kept(checker, placed, routed):
     before = {name: component[0] for name, component in placed.components.items() if SPARE_NAME.match(plain(name))}
     after = {name: component[0] for name, component in routed.components.items() if SPARE_NAME.match(plain(name))}
@@ -909,7 +958,7 @@ def spare_rules(checker, options, design, sizes, classes, directions, regions=No
     if not options.spares:
         checker.check(False, "spare_* cells found, but no spare settings given (--spares)")
         return
-    check_spares(checker, read_config(options.spares, continued=True), design, sizes, classes, directions, regions)
+    check_spares(checker, read_config(options.spares, continued=True), design, sizes, classes, directions, regions, options.used)
 
 
 def check_top(options, settings, sizes, classes):
@@ -935,7 +984,7 @@ def check_top(options, settings, sizes, classes):
         check_top_pins(checker, settings, placed)
         check_top_layers(checker, settings, placed)
         checker.check(bool(lengths), "partition chains traced in the partition's layout")
-        check_top_chains(checker, settings, placed, directions, lengths, partitions)
+        check_top_chains(checker, settings, placed, directions, lengths, partitions, options.used or ())
         spare_rules(checker, options, placed, sizes, classes, directions, top_regions(settings, core, sizes[PARTITION_MASTER]))
 
     if options.routed:
@@ -960,10 +1009,15 @@ def main():
     parser.add_argument("--routed", help="DEF after routing; the top's layer rules, and with --spares the spares it keeps")
     parser.add_argument("--spares", help="the level's own settings with the SPARE_* rules (config.mk), for a level with spare cells")
     parser.add_argument("--partition-master", default=PARTITION_MASTER, help="top only: the partitions' cell")
+    parser.add_argument("--used-spares", help="spares that a metal-only ECO used, one 'INSTANCE MASTER ROLE' a line; they are held "
+                        "to the rules of logic, and every other spare must stay tied")
     options = parser.parse_args()
     globals()["PARTITION_MASTER"] = options.partition_master
     if options.spares and not options.placed:
         parser.error("--spares needs the placed layout (--placed)")
+    if options.used_spares and not options.spares:
+        parser.error("--used-spares needs the spare settings (--spares)")
+    options.used = read_used_spares(options.used_spares) if options.used_spares else None
 
     settings = read_config(options.config)
     sizes, classes = read_lef(options.lef)
@@ -986,7 +1040,7 @@ def main():
         check_keepouts(checker, settings, placed, sizes, classes, macros, boxes)
         check_pins(checker, settings, placed, boxes)
         check_layers(checker, settings, placed)
-        check_chains(checker, settings, placed)
+        check_chains(checker, settings, placed, options.used or ())
         spare_rules(checker, options, placed, sizes, classes, read_macro_pins(options.lef)[0])
 
     if options.routed and options.spares and options.placed:

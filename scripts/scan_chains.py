@@ -302,6 +302,28 @@ class Design:
                 found[prefix + name] = self.cells[master].scan_path() is not None
         return found
 
+    def tied_spares(self, module_name, prefix="", drivers=None):
+        """Spare flops below a module whose D, SI and SE still hang on one tie cell."""
+        found = set()
+        drivers = {} if drivers is None else drivers
+        module = self.modules[module_name]
+        for name, (master, pins) in module.instances.items():
+            if master in self.modules:
+                found |= self.tied_spares(master, prefix + name + "/", drivers)
+                continue
+            if not re.match(r"spare_\d+_", name) or master not in self.cells or not self.cells[master].storage:
+                continue
+            nets = {pins.get(pin) for pin in ("D", "SI", "SE")}
+            if len(nets) != 1 or None in nets:
+                continue
+            if module_name not in drivers:
+                drivers[module_name] = self.drivers(module)
+            driver = drivers[module_name].get(nets.pop())
+            tie = self.cells.get(module.instances[driver[0]][0]) if driver else None
+            if tie is not None and not tie.inputs:
+                found.add(prefix + name)
+        return found
+
     def trace(self, module_name, scan_in, scan_out):
         """Chains of a module, from each scan output back to a scan input."""
         if module_name in self.chains:
@@ -459,8 +481,10 @@ def main():
         for flop in chain["flops"]:
             placed.setdefault(flop, []).append(index)
     plain = sorted(name for name, scan in flops.items() if not scan)
-    # spare flops for metal-only ECOs have D, SI and SE tied and stay off the chains
-    spares = {name for name in flops if re.match(r"spare_\d+_", name.rsplit("/", 1)[-1]) and name not in placed}
+    # Spare flops for metal-only ECOs have D, SI and SE tied and stay off the
+    # chains. A spare that an ECO used is held to the chains like any flop.
+    tied = design.tied_spares(args.top)
+    spares = {name for name in flops if re.match(r"spare_\d+_", name.rsplit("/", 1)[-1]) and name not in placed and name in tied}
     if spares:
         print(f"{len(spares)} spare_* flops off the chains, as ECO spares with D, SI and SE tied")
     missing = sorted(name for name, scan in flops.items() if scan and name not in placed and name not in spares)
