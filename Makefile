@@ -168,6 +168,32 @@ $(ECO5_SOURCE_DIR)/design.json: $(BUILD)/eco5/source.sum
 	python3 scripts/eco_stack.py $(addprefix --patch ,$(ECO5_PATCHES)) --flow-config flow/esu_1g/config.mk \
 	  --bench-plusarg $(ECO5_CLOCK) --out $(ECO5_SOURCE_DIR) $(ECO_COPIED)
 
+# Release 1.6 adds the loss-of-lock status to both grades as a metal-only
+# ECO: each grade's copy takes its patches after its release's.
+LOCK_LOST_PATCHES := eco/lock_lost.patch eco/lock_lost_model.patch
+ECO6_SOURCE_DIR := $(BUILD)/eco6/src
+ECO6_PATCHES := $(ECO4_PATCHES) $(LOCK_LOST_PATCHES)
+ECO7_SOURCE_DIR := $(BUILD)/eco7/src
+ECO7_PATCHES := $(ECO5_PATCHES) $(LOCK_LOST_PATCHES)
+
+.PHONY: eco6-source eco7-source
+eco6-source: $(ECO6_SOURCE_DIR)/design.json
+eco7-source: $(ECO7_SOURCE_DIR)/design.json
+
+$(BUILD)/eco6/source.sum: FORCE
+	$(call checksum,$(ECO_COPIED) $(ECO6_PATCHES) scripts/eco_source.py scripts/eco_stack.py)
+
+$(ECO6_SOURCE_DIR)/design.json: $(BUILD)/eco6/source.sum
+	python3 scripts/eco_stack.py $(addprefix --patch ,$(ECO6_PATCHES)) --flow-config flow/esu4_metal/config.mk \
+	  --out $(ECO6_SOURCE_DIR) $(ECO_COPIED)
+
+$(BUILD)/eco7/source.sum: FORCE
+	$(call checksum,$(ECO_COPIED) $(ECO7_PATCHES) scripts/eco_source.py scripts/eco_stack.py,$(ECO5_CLOCK))
+
+$(ECO7_SOURCE_DIR)/design.json: $(BUILD)/eco7/source.sum
+	python3 scripts/eco_stack.py $(addprefix --patch ,$(ECO7_PATCHES)) --flow-config flow/esu_1g_metal/config.mk \
+	  --bench-plusarg $(ECO5_CLOCK) --out $(ECO7_SOURCE_DIR) $(ECO_COPIED)
+
 ifdef ECO_SOURCE
 $(SUMS)/synth.sum: $(ECO_SOURCE)/design.json
 endif
@@ -288,12 +314,45 @@ $(RESULTS_DIR)/5_3_eco.odb: $(SUMS)/eco.sum
 # filler cells
 fill: $(RESULTS_DIR)/6_1_fill.odb
 
+ifndef METAL_ECO_START
 $(SUMS)/fill.sum: $(RESULTS_DIR)/5_3_eco.odb FORCE
 	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(RESULTS_DIR)/5_3_eco.def $(LEVEL_INPUTS) flow/fill.tcl $(CORNER_SCRIPTS) $(FLOW_SETTINGS))
 
 $(RESULTS_DIR)/6_1_fill.odb: $(SUMS)/fill.sum
 	@mkdir -p $(LOGS)
 	$(RUN_LAYOUT) flow/fill.tcl 2>&1 | tee $(LOGS)/6_1_fill.log
+else
+# Metal-only ECO on a release's final layout: the logic difference is mapped
+# onto spare cells, and only the nets that it touches are routed again, with
+# every other net held as it was. Cells, fill and clock tree stay.
+SPARE_LIB_FILES := $(foreach library,$(call library_set,SS),$(if $(findstring _RVT_,$(library)),$(library)))
+METAL_START_NETLIST := $(RESULTS_DIR)/start_layout.v
+
+$(METAL_START_NETLIST): $(METAL_ECO_START_NETLIST) scripts/eco_netlist.py
+	@mkdir -p $(LOGS)
+	python3 scripts/eco_netlist.py layout $< --out $@
+
+$(RESULTS_DIR)/metal_eco.tcl: $(METAL_START_NETLIST) $(RESULTS_DIR)/1_synth.v $(METAL_ECO_START) scripts/eco_spares.py \
+  scripts/eco_cone.py tools/map_cone.sh
+	SPARE_LIB_FILES="$(SPARE_LIB_FILES)" python3 scripts/eco_spares.py $(METAL_START_NETLIST) $(RESULTS_DIR)/1_synth.v \
+	  --layout $(METAL_ECO_START) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --lib $(call library_set,SS) --box $(SPARE_DENSE_BOX) \
+	  --top-metal $(METAL_ECO_TOP_LAYER:M%=%) \
+	  --map tools/map_cone.sh --work $(RESULTS_DIR)/eco_cone --tcl $@ --used $(RESULTS_DIR)/spares_used.txt \
+	  --json $(RESULTS_DIR)/eco_spares.json 2>&1 | tee $(LOGS)/6_1_eco_spares.log
+
+$(RESULTS_DIR)/spares_used.txt: $(RESULTS_DIR)/metal_eco.tcl ;
+
+$(SUMS)/fill.sum: $(RESULTS_DIR)/metal_eco.tcl FORCE
+	$(call checksum,$(PLATFORM_DIR)/MANIFEST $(METAL_ECO_START) $(RESULTS_DIR)/metal_eco.tcl $(LEVEL_INPUTS) flow/metal_eco.tcl \
+	  flow/metal_eco_load.tcl scripts/def_splice.py $(FLOW_SETTINGS))
+
+$(RESULTS_DIR)/6_1_fill.odb: $(SUMS)/fill.sum
+	$(RUN_LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(LOGS)/6_1_metal_eco.log
+	python3 scripts/def_splice.py $(RESULTS_DIR)/6_1_patched.def $(RESULTS_DIR)/6_1_scratch.def \
+	  --nets $(RESULTS_DIR)/6_1_routed_nets.txt --supply-pins-last --out $(RESULTS_DIR)/6_1_spliced.def 2>&1 \
+	  | tee -a $(LOGS)/6_1_metal_eco.log
+	$(RUN_LAYOUT) flow/metal_eco_load.tcl 2>&1 | tee $(LOGS)/6_1_metal_eco_load.log
+endif
 
 # final database, netlist, parasitics and timing reports
 final: $(RESULTS_DIR)/6_final.odb
@@ -363,9 +422,9 @@ HANDOFF_FILES += $(if $(SPARE_CELLS),$(HANDOFF)/$(DESIGN_NAME)_spares.txt)
 
 handoff: $(HANDOFF_FILES)
 
-$(VIEWS)/spares.txt: $(RESULTS_DIR)/6_final.odb scripts/spare_list.py scripts/check_floorplan.py
+$(VIEWS)/spares.txt: $(RESULTS_DIR)/6_final.odb scripts/spare_list.py scripts/check_floorplan.py $(USED_SPARES)
 	@mkdir -p $(VIEWS)
-	python3 scripts/spare_list.py $(RESULTS_DIR)/6_final.def --design $(DESIGN_NAME) --out $@
+	python3 scripts/spare_list.py $(RESULTS_DIR)/6_final.def --design $(DESIGN_NAME)$(if $(USED_SPARES), --used-spares $(USED_SPARES)) --out $@
 
 $(HANDOFF)/$(DESIGN_NAME)_spares.txt: $(VIEWS)/spares.txt scripts/handoff_view.py
 	@mkdir -p $(HANDOFF)
@@ -458,15 +517,16 @@ $(VIEWS)/vt_census.txt: $(RESULTS_DIR)/6_final.odb scripts/vt_census.py
 
 # The top's check also reads the routed layout where one exists, so make
 # signoff runs it again once the top is routed.
-check-floorplan: $(PLACED_DEF:.def=.odb)
+check-floorplan: $(PLACED_DEF:.def=.odb) $(USED_SPARES)
 	python3 scripts/check_floorplan.py --config $(FLOORPLAN_CONFIG) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)$(if $(PARTITION_NETLIST), \
-	  --top --partition $(PARTITION_NETLIST:.v=.def) --partition-master $(SCAN_PARTITION_MASTER)$(if $(wildcard $(RESULTS_DIR)/6_final.def), --routed $(RESULTS_DIR)/6_final.def))$(if $(SPARE_CELLS), --spares flow/$(LEVEL)/config.mk)
+	  --top --partition $(PARTITION_NETLIST:.v=.def) --partition-master $(SCAN_PARTITION_MASTER)$(if $(wildcard $(RESULTS_DIR)/6_final.def), --routed $(RESULTS_DIR)/6_final.def))$(if $(SPARE_CELLS), --spares flow/$(LEVEL)/config.mk)$(if $(USED_SPARES), --used-spares $(USED_SPARES))
 
-# the floorplan check with the level's spare rules, on the placed layout given
+# the floorplan check with the level's spare rules, on the placed layout given,
+# and on a metal-only ECO with the list of used spares given or its own
 check_spares_on = python3 scripts/check_floorplan.py --config $(FLOORPLAN_CONFIG) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
   --floorplan $(FLOORPLAN_DEF) --placed $(1)$(if $(PARTITION_NETLIST), --top --partition $(PARTITION_NETLIST:.v=.def) \
-  --partition-master $(SCAN_PARTITION_MASTER)) --spares flow/$(LEVEL)/config.mk
+  --partition-master $(SCAN_PARTITION_MASTER)) --spares flow/$(LEVEL)/config.mk$(if $(USED_SPARES), --used-spares $(or $(2),$(USED_SPARES)))
 
 # The floorplan check must fail on a flop that is off the chains and not a
 # spare, on the spares removed, and on the spares clumped in one place.
@@ -494,6 +554,44 @@ spare-reach: $(RESULTS_DIR)/6_final.odb
 	  --eco "release 1.1" $(BUILD)/esu_eco/eco_cone.json --eco "release 1.2" $(BUILD)/esu_eco2/eco_cone.json \
 	  | tee $(RESULTS_DIR)/spare_reach.txt
 
+# On a metal-only ECO the floorplan check must fail with one used spare left
+# off the list, since its output drives a load and its inputs are off the ties.
+USED_SPARE_FAULTS := $(RESULTS_DIR)/faults/used_spares
+
+.PHONY: used-spare-fault
+used-spare-fault: $(PLACED_DEF:.def=.odb) $(USED_SPARES)
+	rm -rf $(USED_SPARE_FAULTS) && mkdir -p $(USED_SPARE_FAULTS)
+	awk '/^spare_/ && !left {left = 1; next} {print}' $(USED_SPARES) > $(USED_SPARE_FAULTS)/left_off.txt
+	! $(call check_spares_on,$(PLACED_DEF),$(USED_SPARE_FAULTS)/left_off.txt) > $(USED_SPARE_FAULTS)/left_off.log
+	grep 'FAIL  no spare outside the used list drives a load' $(USED_SPARE_FAULTS)/left_off.log
+	grep 'FAIL  every spare input outside the [0-9]* used spares' $(USED_SPARE_FAULTS)/left_off.log
+
+# the GDS of a metal-only ECO against its release's, layer by layer
+.PHONY: gds-layers gds-layers-fault
+gds-layers: $(RESULTS_DIR)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/$(METAL_ECO_RELEASE)/6_final.gds $< | tee $(RESULTS_DIR)/gds_layers.log
+
+# The comparison must fail with a gate box planted in the top, with one cell
+# moved by a site and with a gate box in the partition, and must pass with an
+# M4 box planted in the top.
+GDS_FAULTS := $(RESULTS_DIR)/faults/gds_layers
+compare_gds = $(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/$(METAL_ECO_RELEASE)/6_final.gds $(GDS_FAULTS)/$(1).gds > $(GDS_FAULTS)/$(1).log
+
+gds-layers-fault: $(RESULTS_DIR)/6_final.gds
+	rm -rf $(GDS_FAULTS) && mkdir -p $(GDS_FAULTS)
+	$(PYTHON_EXE) tests/faults/gds_plant.py $< $(GDS_FAULTS)/gate.gds --fault polygon
+	! $(call compare_gds,gate)
+	grep 'FAIL, base layers changed 7/0,' $(GDS_FAULTS)/gate.log
+	$(PYTHON_EXE) tests/faults/gds_plant.py $< $(GDS_FAULTS)/moved.gds --fault moved
+	! $(call compare_gds,moved)
+	grep 'FAIL  $(DESIGN_NAME) -1 +1 placements of ' $(GDS_FAULTS)/moved.log
+	$(PYTHON_EXE) tests/faults/gds_plant.py $< $(GDS_FAULTS)/partition.gds --fault polygon --cell $(SCAN_PARTITION_MASTER)
+	! $(call compare_gds,partition)
+	grep '^  7/0 .* BASE  *$(SCAN_PARTITION_MASTER) -0 +1 shapes' $(GDS_FAULTS)/partition.log
+	$(PYTHON_EXE) tests/faults/gds_plant.py $< $(GDS_FAULTS)/wire.gds --fault wire
+	$(call compare_gds,wire)
+	grep 'PASS, no base layer changed' $(GDS_FAULTS)/wire.log
+
 early: $(RESULTS_DIR)/3_place.odb
 	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff/$(DESIGN_NAME).early
 
@@ -505,6 +603,19 @@ export MEMORY_MODELS = tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
 
 equivalence: $(RESULTS_DIR)/3_place.odb
 	$(RUN_EQUIVALENCE) $(RESULTS_DIR)/equivalence $(RESULTS_DIR)/3_place.v
+
+# A metal-only ECO's final netlist, its scan taken back to what synthesis
+# writes and its used spare flops named as the registers they hold, against
+# the patched RTL; its abstract against the release's
+.PHONY: metal-equivalence metal-abstract
+metal-equivalence: $(RESULTS_DIR)/6_final.odb scripts/eco_netlist.py
+	python3 scripts/eco_netlist.py layout $(RESULTS_DIR)/6_final.v --registers $(RESULTS_DIR)/eco_spares.json \
+	  --out $(RESULTS_DIR)/equivalence_layout.v
+	$(RUN_EQUIVALENCE) $(RESULTS_DIR)/equivalence $(RESULTS_DIR)/equivalence_layout.v
+
+metal-abstract: $(BUILD)/$(METAL_ECO_RELEASE)/handoff/esu.lef $(RESULTS_DIR)/handoff/esu.lef
+	diff <(grep -v '^#' $<) <(grep -v '^#' $(RESULTS_DIR)/handoff/esu.lef)
+	@echo "metal-abstract: the abstracts of $(METAL_ECO_RELEASE) and $(RESULTS_NAME) agree but for their headers"
 
 # a level without memories of its own still needs the views of those inside its partitions
 scan-flush: LIB_FILES += $(SCAN_FLUSH_LIB_FILES)
@@ -572,7 +683,8 @@ SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 # what CI runs on every landing: function of every level, coverage and mutants of release
 # 1.4's top, the grade's partition through placement and its equivalence to the RTL, the
 # early sign-off of both grade levels, the floorplan checks, the lockstep tests, the link
-# sweeps of both grades and the grade's reset simulation
+# sweeps of both grades, the grade's reset simulation, and release 1.6's loss-of-lock
+# tests on the RTL copies
 ci:
 	python3 -m unittest -q model.test_esu_model
 	python3 -m model.cases > /dev/null
@@ -603,6 +715,11 @@ ci:
 	$(CALLER_ENV) NUM_CORES=4 BUILD=$(BUILD) $(MAKE) -f tests/grade/grade.mk reset-sim-1g
 	$(LEVEL_MAKE) LEVEL=esu_1g synth
 	$(SIGNOFF_RUN) signoff/esu_1g.toml --early $(BUILD)/esu_1g/1_synth.v --out $(BUILD)/signoff/ci-esu_1g-early
+	$(LEVEL_MAKE) LEVEL=esu4_metal eco6-source
+	$(SIGNOFF_RUN) signoff/esu4_metal.toml --only lock,design --out $(BUILD)/signoff/ci-esu4_metal-function
+	$(LEVEL_MAKE) LEVEL=esu_1g_metal eco7-source
+	$(SIGNOFF_RUN) signoff/esu_1g_metal.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_1g_metal-function
+	$(CALLER_ENV) NUM_CORES=4 BUILD=$(BUILD) $(MAKE) -f tests/lock_lost/lock_lost.mk lock-lost-checks
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff:
@@ -647,6 +764,21 @@ signoff:
 	$(SIGNOFF_RUN) signoff/esu_1g.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_1g
 	$(LEVEL_MAKE) LEVEL=esu_1g flat-timing check-floorplan spare-fault eco-abstract power-groups
 	$(CALLER_ENV) $(MAKE) -f tests/formal/formal.mk prove-handshake-1.5
+	$(LEVEL_MAKE) LEVEL=esu4_metal eco6-source
+	$(LEVEL_MAKE) LEVEL=esu_1g_metal eco7-source
+	$(CALLER_ENV) NUM_CORES=4 BUILD=$(BUILD) $(MAKE) -f tests/lock_lost/lock_lost.mk lock-lost-checks
+	$(LEVEL_MAKE) LEVEL=esu4_metal all scan-flush reset-sim reset-sim-netlist
+	$(SIGNOFF_RUN) signoff/esu4_metal.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu4_metal
+	$(LEVEL_MAKE) LEVEL=esu4_metal $(METAL_CHECKS)
+	$(CALLER_ENV) NUM_CORES=4 BUILD=$(BUILD) $(MAKE) -f tests/lock_lost/lock_lost.mk lock-lost-netlist-1.4 lock-lost-netlist-fail-1.4
+	$(LEVEL_MAKE) LEVEL=esu_1g_metal all scan-flush reset-sim reset-sim-netlist
+	$(SIGNOFF_RUN) signoff/esu_1g_metal.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/esu_1g_metal
+	$(LEVEL_MAKE) LEVEL=esu_1g_metal $(METAL_CHECKS)
+	$(CALLER_ENV) NUM_CORES=4 BUILD=$(BUILD) $(MAKE) -f tests/lock_lost/lock_lost.mk lock-lost-netlist-1g lock-lost-netlist-fail-1.5
+
+# own checks of a metal-only ECO level
+METAL_CHECKS := flat-timing check-floorplan used-spare-fault metal-equivalence metal-abstract gds-layers gds-layers-fault \
+  power-groups clock-latency
 
 # power by instance group against the release before, from both sign-off
 # runs' power reports; four broken copies of a report must each fail

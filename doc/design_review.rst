@@ -942,3 +942,86 @@ core period, the bench's clock plusarg (its rate figure is exactly 1,000.0
 when every sample matches), and the beam outputs' 467 ps from the mean
 arrival, which needs the chip's tree balanced against the block's insertion
 delay.
+
+Review of release 1.6
+---------------------
+
+Release 1.6 adds the sticky status bit ``LOCK_LOST`` (``TRACKER`` bit 4) to
+both grades as a metal-only ECO (:doc:`specification`, loss-of-lock status).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Used spares still look spare. The floorplan check requires every
+       ``spare_*`` input on its group's tie cells, so the used flops' D pins
+       and every used gate input fail it, and the spare list, which finds
+       spares by name, still offers all 650 cells, so that a later ECO could
+       take the ``LOCK_LOST`` flop. Renaming them breaks the group rule.
+     - medium
+     - ``scripts/eco_spares.py`` writes the list of the spares that it used
+       (``spares_used.txt``). The floorplan check takes it with
+       ``--used-spares``, checks the listed cells as logic (the flops on a
+       chain with SE on the ``scan_en`` tree) and fails on any other spare
+       that drives a load. The hand-off spare list leaves them out (638 of
+       650 offered).
+     - ``make LEVEL=esu4_metal check-floorplan used-spare-fault`` and the
+       same for ``esu_1g_metal``; ``handoff/esu4_metal/esu_spares.txt`` and
+       ``handoff/esu_1g_metal/esu_spares.txt``
+   * - M2
+     - Function off the chains. The specification exempts spare flops
+       because an unused spare has nothing to test. Once used, the sticky
+       flop and its set and clear gates could not be loaded or captured, so
+       the block would no longer be full scan.
+     - medium
+     - Both flops join a ``core_clk`` chain in the same metal change, at the
+       link between two top flops that they lengthen least, with SE on the
+       ``scan_en`` net of the link's next flop. Two inverting flops keep the
+       chain's polarity. ``scripts/scan_chains.py`` exempts a spare flop only
+       while its D, SI and SE sit on one tie net.
+     - ``make LEVEL=esu4_metal scan-flush`` (chain 2 of 11,733 flops, 11,731
+       in release 1.4) and the same for ``esu_1g_metal``
+   * - M3
+     - Rerouting beyond the changed nets. The router also moves neighbouring
+       wires and clock trunks, even fixed ones, and on ``esu_1g`` the
+       reference capture offset (46 ps in a 50 ps window), the second stage
+       (+15.8 ps flat) and hold (+8.1 ps) rest on the tree, with no sizing or
+       hold buffer possible in metal.
+     - medium
+     - ``flow/metal_eco.tcl`` routes only the 27 touched nets, in a session
+       in which every other net is special with its wiring as special
+       shapes. ``scripts/def_splice.py`` puts their wiring into the patched
+       layout, in which every other net is as the release left it.
+       ``clock_tree`` joins the ``[frozen]`` keep list.
+     - sign-off ``frozen`` (``nets_rerouted``), ``clocks`` and ``slack`` of
+       both ECO levels, and ``make LEVEL=esu_1g_metal flat-timing``
+   * - M4
+     - ``LOCKED`` falls only on the return to ACQUIRE, 64 bad usable samples
+       after a loss, counted across chirps. A loss in a chirp's last 64
+       usable samples is flagged only in a later chirp, and not at all if the
+       next chirp pulls in before 64 bad samples, while the estimates of the
+       chirp that lost lock may already be wrong.
+     - medium
+     - None in the RTL: the bit follows ``LOCKED``. The latency is stated in
+       the specification and the interface, with the advice that a host that
+       finds the bit set also discards the chirp before the one in which it
+       was set.
+     - ``make -f tests/lock_lost/lock_lost.mk lock-lost-1.4 lock-lost-1g``,
+       test ``lock_lost_chirp_end`` (a loss in the last 40 usable samples,
+       flagged in the next chirp, and never flagged when the next chirp pulls
+       in), with ``lock_lost_reset`` and ``lock_lost_no_reset``
+   * - M5
+     - Before release 1.6 a loss of lock showed only as ``LOCKED`` low in a
+       status read. In the bench's relock windows ``LOCKED`` was low for 113
+       to 160 samples, so a host that polled less often than about every 80
+       samples could miss a loss.
+     - low
+     - ``LOCK_LOST`` holds the loss until ``CLEAR`` bit 4.
+     - run ``chirps`` (its relock windows, 160, 153 and 113 samples of
+       ``LOCKED`` low in the model); test ``lock_lost_mid_chirp``

@@ -41,6 +41,15 @@ def layout(options):
         text = re.sub(rf"\b{re.escape(q)}\b", d, text)
     text = TAP.sub("", text)
 
+    # spare flops that a metal-only ECO used take the names of the registers they hold
+    renamed = 0
+    if options.registers:
+        for register, spare in json.loads(options.registers.read_text())["registers"].items():
+            text, count = re.subn(rf"^( \S+ ){re.escape(spare)} \(", lambda m: f"{m.group(1)}\\{register} (", text, flags=re.M)
+            if count != 1:
+                raise SystemExit(f"eco_netlist: {spare} found {count} times in {options.netlist}")
+            renamed += 1
+
     low = "eco_scan_low"
     text, scan_inputs = SCAN_IN.subn(lambda m: ".scan_in({" + ", ".join([low] * len(m.group(1).split(","))) + "})", text)
     outputs = sorted(set(int(bit) for _, bit in SCAN_OUT.findall(text)))
@@ -53,7 +62,7 @@ def layout(options):
     text = text[:first_cell] + wires + text[first_cell:end] + cells + text[end:]
     options.out.write_text(text)
     print(f"eco_netlist: {options.netlist}: {len(bypassed)} lockup latches bypassed, {scan_inputs} partitions' "
-          f"scan inputs and {len(outputs)} scan outputs tied low")
+          f"scan inputs and {len(outputs)} scan outputs tied low" + (f", {renamed} spare flops renamed" if renamed else ""))
 
 
 def prefix(options):
@@ -86,6 +95,7 @@ def main():
     command = commands.add_parser("layout")
     command.add_argument("netlist", type=Path)
     command.add_argument("--out", type=Path, required=True)
+    command.add_argument("--registers", type=Path, help="a metal-only ECO's report, whose used spare flops are renamed")
     command = commands.add_parser("prefix")
     command.add_argument("json", type=Path)
     command.add_argument("--prefix", required=True)
