@@ -784,7 +784,8 @@ METAL_CHECKS := flat-timing check-floorplan used-spare-fault metal-equivalence m
 # runs' power reports; four broken copies of a report must each fail
 .PHONY: power-groups power-groups-fault
 power-groups:
-	python3 scripts/power_groups.py --before $(BUILD)/signoff/$(POWER_BEFORE) --after $(BUILD)/signoff/$(or $(RESULTS_NAME),$(DESIGN_NAME))
+	python3 scripts/power_groups.py --before $(BUILD)/signoff/$(POWER_BEFORE) --after $(BUILD)/signoff/$(or $(RESULTS_NAME),$(DESIGN_NAME)) \
+	  $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 power-groups-fault:
 	rm -rf $(FAULTS)/power && mkdir -p $(FAULTS)

@@ -34,6 +34,17 @@ foreach clock [all_registers -edge_triggered -clock_pins] {
   }
 }
 latency_line registers $registers
+
+# registers on a clock offset of their own, where the level has them
+if {[info exists ::env(REFERENCE_CAPTURE)]} {
+  set capture {}
+  foreach clock $registers {
+    if {[regexp $::env(REFERENCE_CAPTURE) [get_full_name [get_cells -of_objects $clock]]]} {
+      lappend capture $clock
+    }
+  }
+  latency_line "capture registers" $capture
+}
 foreach pin $memories {
   latency_line [get_full_name $pin] [list $pin]
 }

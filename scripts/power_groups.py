@@ -184,7 +184,7 @@ def unit(name):
     return name.split(".")[0] if "." in name else "top level"
 
 
-def analyse(folder):
+def analyse(folder, used=frozenset()):
     report = json.loads((folder / "report.json").read_text())
     figures = report["figures"]
     config = read_config(ROOT / "signoff" / f"{report['name']}.toml")
@@ -231,7 +231,7 @@ def analyse(folder):
         if PHYSICAL.match(cell):
             groups[name] = "physical cells"
         elif SPARE.match(name):
-            groups[name] = "spare cells"
+            groups[name] = "ECO logic on spares" if name in used else "spare cells"
         elif cell in macro_energy:
             groups[name] = f"macro {name}"
         elif cell.startswith("ICG"):
@@ -250,10 +250,10 @@ def analyse(folder):
     # logic goes with the nearest register, macro or output port in its fan-out
     seeds = [(net, "top level") for net, direction in sorted(ports.items()) if direction == "output"]
     for name in sorted(groups):
-        if groups[name].startswith(("registers", "macro", "clock gates")):
+        if groups[name].startswith(("registers", "macro", "clock gates")) or (name in used and REGISTER.match(table[name][0])):
             seeds += [(net, unit(name)) for net in instances[name][1]["input"] if net not in clock_nets]
     queue, visited = collections.deque(seeds), set()
-    passing = ("logic", "repair", "port buffers")
+    passing = ("logic", "repair", "port buffers", "ECO logic")
     while queue:
         net, owner = queue.popleft()
         name = driver.get(net)
@@ -387,13 +387,18 @@ def main():
     parser.add_argument("folder", nargs="?", type=Path, help="sign-off folder, e.g. build/signoff/esu_beam")
     parser.add_argument("--before", type=Path)
     parser.add_argument("--after", type=Path)
+    parser.add_argument("--used-spares", type=Path, help="spares that a metal-only ECO used, in the folder after")
     parser.add_argument("--rst", action="store_true", help="reStructuredText table")
     parser.add_argument("--json", action="store_true")
     arguments = parser.parse_args()
     if bool(arguments.before) != bool(arguments.after) or bool(arguments.folder) == bool(arguments.before):
         parser.error("give a folder, or --before and --after")
 
-    results = [analyse(folder) for folder in (arguments.before, arguments.after) if folder] or [analyse(arguments.folder)]
+    used = set()
+    if arguments.used_spares:
+        used = {line.split()[0] for line in arguments.used_spares.read_text().splitlines() if line.strip() and not line.startswith("#")}
+    results = ([analyse(arguments.before), analyse(arguments.after, used)] if arguments.before
+               else [analyse(arguments.folder, used)])
     if arguments.json:
         print(json.dumps([as_json(result) for result in results] if len(results) > 1 else as_json(results[0]), indent=1))
     elif len(results) > 1:
