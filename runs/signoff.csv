@@ -49,6 +49,23 @@ esu4,setup_slack_ns,0.093512
 esu4,synth_cells,17783
 esu4,timed_endpoints,24425
 esu4,wire_length_um,205452
+esu4_metal,bench_active_targets,40
+esu4_metal,bench_beam_msps,900.1
+esu4_metal,bench_cycles,12700
+esu4_metal,bench_relock_samples,294
+esu4_metal,cell_area_um2,3217.81
+esu4_metal,core_area_um2,110115
+esu4_metal,die_area_um2,111555
+esu4_metal,excepted_endpoints,744
+esu4_metal,exceptions,19
+esu4_metal,hold_slack_ns,0.008011
+esu4_metal,max_delays_ns,11.111
+esu4_metal,period_ns,1.111
+esu4_metal,power_mw,169.662
+esu4_metal,setup_slack_ns,0.093523
+esu4_metal,synth_cells,18088
+esu4_metal,timed_endpoints,24435
+esu4_metal,wire_length_um,205773
 esu_1g,bench_active_targets,40
 esu_1g,bench_beam_msps,1000
 esu_1g,bench_cycles,12700
@@ -66,6 +83,23 @@ esu_1g,setup_slack_ns,0.027659
 esu_1g,synth_cells,18364
 esu_1g,timed_endpoints,24425
 esu_1g,wire_length_um,201740
+esu_1g_metal,bench_active_targets,40
+esu_1g_metal,bench_beam_msps,1000
+esu_1g_metal,bench_cycles,12700
+esu_1g_metal,bench_relock_samples,294
+esu_1g_metal,cell_area_um2,3170.44
+esu_1g_metal,core_area_um2,110115
+esu_1g_metal,die_area_um2,111555
+esu_1g_metal,excepted_endpoints,744
+esu_1g_metal,exceptions,19
+esu_1g_metal,hold_slack_ns,0.008145
+esu_1g_metal,max_delays_ns,11
+esu_1g_metal,period_ns,1
+esu_1g_metal,power_mw,188.386
+esu_1g_metal,setup_slack_ns,0.027619
+esu_1g_metal,synth_cells,18420
+esu_1g_metal,timed_endpoints,24435
+esu_1g_metal,wire_length_um,202106
 esu_beam,bench_active_targets,40
 esu_beam,bench_beam_msps,900.1
 esu_beam,bench_cycles,12700
