@@ -474,6 +474,17 @@ run-pictures:
 	cp $(BUILD)/esu4/6_final_small.png runs/esu4_final.png
 	convert $(BUILD)/esu_beam3/6_final_small.png -resize 50% -colors 64 runs/esu_beam3_final.png
 	cp $(BUILD)/esu_1g/6_final_small.png runs/esu_1g_final.png
+	convert $(BUILD)/esu4_metal/eco_wiring.png -resize 50% -colors 64 runs/esu4_metal_eco.png
+
+# a metal-only ECO's wiring, on M2 to M4, over the cells, with no other
+# net's wiring and without M1
+.PHONY: eco-image
+eco-image: $(RESULTS_DIR)/eco_wiring.png
+
+$(RESULTS_DIR)/eco_wiring.png: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_1_routed_nets.txt scripts/def_wiring_of.py flow/image.tcl
+	python3 scripts/def_wiring_of.py $< --nets $(RESULTS_DIR)/6_1_routed_nets.txt --out $(RESULTS_DIR)/eco_wiring.def
+	IMAGE_DEF=$(RESULTS_DIR)/eco_wiring.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.04 IMAGE_AREA="$(ECO_IMAGE_AREA)" IMAGE_HIDE="Layers/M1 Layers/V1" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/image.tcl 2>&1 | tee $(LOGS)/eco_wiring_image.log
 
 # worst setup and hold at the link's registers on the slow view's parasitics
 .PHONY: link-timing

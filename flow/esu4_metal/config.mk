@@ -29,3 +29,6 @@ POWER_BEFORE = esu4
 FLOORPLAN_DEF = $(BUILD)/esu4/2_floorplan.def
 PLACED_DEF = $(RESULTS_DIR)/6_final.def
 USED_SPARES = $(RESULTS_DIR)/spares_used.txt
+
+# the picture of the ECO: the west region around the used spares, in um
+ECO_IMAGE_AREA = 0 115 40 205
