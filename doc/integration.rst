@@ -16,11 +16,44 @@ Sign-off figures on this page come from the release run of commit
 release runs (``runs/release-1.1.rst``, ``runs/release-1.2.rst``,
 ``runs/release-1.3.rst``, ``runs/release-1.4.rst``), and those of release 1.5
 from its release run (``runs/release-1.5.rst``), whose layouts equal those of
-its closure (``runs/release-1.5-closure.rst``).
+its closure (``runs/release-1.5-closure.rst``). Figures of release 1.6 come
+from the runs recorded in ``runs/release-1.6-eco.rst``.
 Release 1.0's layouts equal those of the runs recorded in
 ``runs/signoff-final.rst``, whose figures are in ``runs/signoff.csv``. Pin
 places and sizes are read from the routed top (``build/esu/6_final.def``)
 and the two abstracts.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the sticky status bit ``LOCK_LOST`` to both grades as a
+metal-only ECO of their final tops (:doc:`specification`, loss-of-lock
+status). The configurations ``esu4_metal`` (900 MHz, on release 1.4's top)
+and ``esu_1g_metal`` (1.0 GHz, on release 1.5's) keep every cell, fill cell
+and clock tree cell of their release in its place and master, and change
+only wires and vias. For a chip team:
+
+* The register map changes in both grades alike. ``TRACKER`` status bit 4
+  is ``LOCK_LOST``, and ``CLEAR`` bit 4 clears it (:doc:`interface`).
+  Software written for release 1.4 or 1.5 reads bit 4 as 0 on those
+  releases. Nothing else of the register map, the link or the beam outputs
+  changes.
+* Only metal and via masks change. The GDS of each grade differs from its
+  release's on M1 to M6 and V1 to V5 alone (``make LEVEL=<level>
+  gds-layers``), so the release's masks of every base layer and of V6 to M9
+  are reused. The new wiring stays on M2 to M4. M5, V4, V5 and M6 change
+  only where two nets that the ECO taps lost the release's wiring on them.
+* The abstracts equal their release's but for the header lines (``make
+  LEVEL=<level> metal-abstract``), so a floorplan made for release 1.4 or
+  1.5 takes the matching 1.6 block. The Liberty views, netlists, SPEF and GDS
+  are new (``handoff/esu4_metal/``, ``handoff/esu_1g_metal/``); the
+  partitions are release 1.4's and 1.5's.
+* Twelve spare cells of the top's west region now carry logic, two of them
+  flops on a scan chain (chain 2 is two flops longer). The hand-off spare
+  lists leave them out and offer 638 cells. A spare flop can join a chain in
+  metal, since its SI and SE are its own pins, so the rule of release 1.4
+  below that a new register on a chain needs a base-layer change does not
+  hold for spare flops.
 
 Speed grades of release 1.5
 ---------------------------

@@ -6,65 +6,70 @@ and hold are the worst slack at SS (setup) and over every corner and mode
 (hold), in ns; layout figures before routing use ideal clocks. A record
 named in the last column gives the cause and the fix.
 
-=================================== =========== ========== ====== ====== ======= ========= ===== ============ ==============================
-run                                 level       stage      WNS    TNS    hold    overflow  DRC   area um2     record
-=================================== =========== ========== ====== ====== ======= ========= ===== ============ ==============================
-first synthesis, TARGETS = 4        esu_beam    synthesis  n/a    n/a    n/a     n/a       n/a   4,508        ``targets_sizing.rst``
-synthesis, TARGETS = 3 and 5        esu_beam    synthesis  n/a    n/a    n/a     n/a       n/a   3,984/5,025  ``targets_sizing.rst``
-placement, TARGETS = 4              esu_beam    placement  +0.045 0      +0.022  n/a       n/a   4,508        this table
-route A, first grid                 esu_beam    sign-off   +0.104 0      +0.011  0         0     3,809        ``esu_beam-route.rst``
-route B, SRAM macro grid            esu_beam    sign-off   +0.063 0      +0.001  0         0     3,809        ``esu_beam-route.rst``
-route C, shift hold repaired        esu_beam    sign-off   +0.068 0      +0.011  0         0     3,809        ``esu_beam-route.rst``
-placement, scan ports on core_clk   esu         placement  -0.658 -1.303 n/a     n/a       n/a   n/a          ``esu-place-scan-ports.rst``
-placement, region groups lost       esu         placement  +0.087 0      n/a     n/a       n/a   n/a          ``esu-place-regions.rst``
-placement, partition's views        esu         placement  +0.077 0      +0.026  n/a       n/a   3,028        ``esu-place-final-views.rst``
-top clock tree, output lane         esu         clock tree n/a    n/a    n/a     n/a       n/a   n/a          ``esu-cts-output-lane.rst``
-global route, crosstalk repair off  esu         global rt  +0.052 0      +0.009  33        n/a   n/a          ``esu-grt-crosstalk.rst``
-detailed route, stacks trimmed      esu         route      n/a    n/a    n/a     0         0     n/a          ``esu-route-v8.rst``
-whole sign-off, run 1               esu         sign-off   +0.082 0      +0.010  0         0     3,096        ``esu-signoff-flat.rst``
-whole sign-off, run 2, west feed    esu         sign-off   +0.081 0      +0.009  0         0     3,096        ``esu-grid-west-feed.rst``
-final, partition (PASS)             esu_beam    sign-off   +0.068 0      +0.011  0         0     3,809        ``signoff-final.rst``
-final, top (PASS)                   esu         sign-off   +0.081 0      +0.009  0         0     3,096        ``signoff-final.rst``
-ECO, hold margin 15 ps              esu_beam    ECO        +0.058 0      +0.016  n/a       0     n/a          ``eco-stage.rst``
-ECO, setup margin 90 ps             esu         ECO        +0.102 0      +0.010  n/a       0     n/a          ``eco-stage.rst``
-release 1.0, partition (PASS)       esu_beam    sign-off   +0.068 0      +0.011  0         0     3,809        ``release-1.0.rst``
-release 1.0, top (PASS)             esu         sign-off   +0.081 0      +0.009  0         0     3,096        ``release-1.0.rst``
-lock rule ECO, patched and routed   esu_eco     ECO        -0.130 n/a    +0.010  n/a       0     n/a          ``eco-lock-rule.rst``
-lock rule ECO, repaired (PASS)      esu_eco     sign-off   +0.081 0      +0.009  0         0     3,097        ``eco-lock-rule.rst``
-release 1.1, partition (PASS)       esu_beam    sign-off   +0.068 0      +0.011  0         0     3,809        ``release-1.1.rst``
-release 1.1, top 1.0 (PASS)         esu         sign-off   +0.081 0      +0.009  0         0     3,096        ``release-1.1.rst``
-release 1.1, ECO (PASS)             esu_eco     sign-off   +0.081 0      +0.009  0         0     3,097        ``release-1.1.rst``
-handshake ECO, enables gated        esu_eco2    cone       n/a    n/a    n/a     n/a       n/a   n/a          ``eco-link-handshake.rst``
-handshake ECO, fast path kept       esu_eco2    ECO        -0.112 n/a    +0.010  n/a       0     n/a          ``eco-link-handshake.rst``
-handshake ECO, patched and routed   esu_eco2    ECO        -0.494 n/a    +0.010  n/a       0     n/a          ``eco-link-handshake.rst``
-handshake ECO, repaired (PASS)      esu_eco2    sign-off   +0.078 0      +0.009  0         0     3,098        ``eco-link-handshake.rst``
-release 1.2, partition (PASS)       esu_beam    sign-off   +0.068 0      +0.011  0         0     3,809        ``release-1.2.rst``
-release 1.2, top 1.0 (PASS)         esu         sign-off   +0.081 0      +0.009  0         0     3,096        ``release-1.2.rst``
-release 1.2, ECO 1.1 (PASS)         esu_eco     sign-off   +0.081 0      +0.009  0         0     3,097        ``release-1.2.rst``
-release 1.2, ECO 1.2 (PASS)         esu_eco2    sign-off   +0.078 0      +0.009  0         0     3,098        ``release-1.2.rst``
-power revision, memory gates        esu_beam2   sign-off   +0.045 0      +0.007  0         0     3,868        ``power-revision.rst``
-power revision, command gate        esu_beam2   sign-off   +0.057 0      +0.011  0         0     3,824        ``power-revision.rst``
-power revision, inputs at pins      esu_beam2   sign-off   +0.046 0      +0.011  0         0     3,821        ``power-revision.rst``
-partitions swapped, inputs long     esu3        ECO        +0.063 n/a    +0.010  n/a       n/a   n/a          ``power-revision.rst``
-partitions swapped (PASS)           esu3        sign-off   +0.078 0      +0.009  0         0     3,098        ``power-revision.rst``
-release 1.3, partition 1.3 (PASS)   esu_beam2   sign-off   +0.046 0      +0.011  0         0     3,821        ``release-1.3.rst``
-release 1.3, top 1.3 (PASS)         esu3        sign-off   +0.078 0      +0.009  0         0     3,098        ``release-1.3.rst``
-respin, partition without spares    esu_beam3   sign-off   +0.046 0      +0.011  0         0     3,821        ``release-1.4-respin.rst``
-respin, top, link not yet changed   esu4        sign-off   +0.091 0      +0.010  0         0     3,069        ``release-1.4-respin.rst``
-respin, top spares in clock lane    esu4        final      +0.056 0      +0.010  0         n/a   n/a          ``release-1.4-respin.rst``
-respin, region rule on any overlap  esu4        placement  n/a    n/a    n/a     n/a       n/a   n/a          ``release-1.4-respin.rst``
-respin, partition (PASS)            esu_beam3   sign-off   +0.084 0      +0.010  0         0     3,868        ``release-1.4-respin.rst``
-respin, top (PASS)                  esu4        sign-off   +0.094 0      +0.008  0         0     3,218        ``release-1.4-respin.rst``
-release 1.4, partition 1.4 (PASS)   esu_beam3   sign-off   +0.084 0      +0.010  0         0     3,868        ``release-1.4.rst``
-release 1.4, top 1.4 (PASS)         esu4        sign-off   +0.094 0      +0.008  0         0     3,218        ``release-1.4.rst``
-grade, partition (PASS)             esu_beam_1g sign-off   +0.062 0      +0.007  0         0     3,922        ``release-1.5-closure.rst``
-grade, top, flow unchanged          esu_1g      slack      -0.004 -0.010 n/a     n/a       n/a   n/a          ``release-1.5-closure.rst``
-grade, top, reference clock (PASS)  esu_1g      sign-off   +0.028 0      +0.008  0         0     3,170        ``release-1.5-closure.rst``
-release run 1.5, stopped on 1.4 F4  all 1.0-1.4 sign-off   n/a    n/a    n/a     n/a       n/a   n/a          ``release-1.5.rst``
-release run 1.5, whole (PASS)       all ten     sign-off   n/a    n/a    n/a     n/a       n/a   n/a          ``release-1.5.rst``
-release 1.5, partition (PASS)       esu_beam_1g sign-off   +0.062 0      +0.007  0         0     3,922        ``release-1.5.rst``
-release 1.5, top (PASS)             esu_1g      sign-off   +0.028 0      +0.008  0         0     3,170        ``release-1.5.rst``
-=================================== =========== ========== ====== ====== ======= ========= ===== ============ ==============================
+=================================== ============ ========== ====== ====== ======= ========= ===== ============ ==============================
+run                                 level        stage      WNS    TNS    hold    overflow  DRC   area um2     record
+=================================== ============ ========== ====== ====== ======= ========= ===== ============ ==============================
+first synthesis, TARGETS = 4        esu_beam     synthesis  n/a    n/a    n/a     n/a       n/a   4,508        ``targets_sizing.rst``
+synthesis, TARGETS = 3 and 5        esu_beam     synthesis  n/a    n/a    n/a     n/a       n/a   3,984/5,025  ``targets_sizing.rst``
+placement, TARGETS = 4              esu_beam     placement  +0.045 0      +0.022  n/a       n/a   4,508        this table
+route A, first grid                 esu_beam     sign-off   +0.104 0      +0.011  0         0     3,809        ``esu_beam-route.rst``
+route B, SRAM macro grid            esu_beam     sign-off   +0.063 0      +0.001  0         0     3,809        ``esu_beam-route.rst``
+route C, shift hold repaired        esu_beam     sign-off   +0.068 0      +0.011  0         0     3,809        ``esu_beam-route.rst``
+placement, scan ports on core_clk   esu          placement  -0.658 -1.303 n/a     n/a       n/a   n/a          ``esu-place-scan-ports.rst``
+placement, region groups lost       esu          placement  +0.087 0      n/a     n/a       n/a   n/a          ``esu-place-regions.rst``
+placement, partition's views        esu          placement  +0.077 0      +0.026  n/a       n/a   3,028        ``esu-place-final-views.rst``
+top clock tree, output lane         esu          clock tree n/a    n/a    n/a     n/a       n/a   n/a          ``esu-cts-output-lane.rst``
+global route, crosstalk repair off  esu          global rt  +0.052 0      +0.009  33        n/a   n/a          ``esu-grt-crosstalk.rst``
+detailed route, stacks trimmed      esu          route      n/a    n/a    n/a     0         0     n/a          ``esu-route-v8.rst``
+whole sign-off, run 1               esu          sign-off   +0.082 0      +0.010  0         0     3,096        ``esu-signoff-flat.rst``
+whole sign-off, run 2, west feed    esu          sign-off   +0.081 0      +0.009  0         0     3,096        ``esu-grid-west-feed.rst``
+final, partition (PASS)             esu_beam     sign-off   +0.068 0      +0.011  0         0     3,809        ``signoff-final.rst``
+final, top (PASS)                   esu          sign-off   +0.081 0      +0.009  0         0     3,096        ``signoff-final.rst``
+ECO, hold margin 15 ps              esu_beam     ECO        +0.058 0      +0.016  n/a       0     n/a          ``eco-stage.rst``
+ECO, setup margin 90 ps             esu          ECO        +0.102 0      +0.010  n/a       0     n/a          ``eco-stage.rst``
+release 1.0, partition (PASS)       esu_beam     sign-off   +0.068 0      +0.011  0         0     3,809        ``release-1.0.rst``
+release 1.0, top (PASS)             esu          sign-off   +0.081 0      +0.009  0         0     3,096        ``release-1.0.rst``
+lock rule ECO, patched and routed   esu_eco      ECO        -0.130 n/a    +0.010  n/a       0     n/a          ``eco-lock-rule.rst``
+lock rule ECO, repaired (PASS)      esu_eco      sign-off   +0.081 0      +0.009  0         0     3,097        ``eco-lock-rule.rst``
+release 1.1, partition (PASS)       esu_beam     sign-off   +0.068 0      +0.011  0         0     3,809        ``release-1.1.rst``
+release 1.1, top 1.0 (PASS)         esu          sign-off   +0.081 0      +0.009  0         0     3,096        ``release-1.1.rst``
+release 1.1, ECO (PASS)             esu_eco      sign-off   +0.081 0      +0.009  0         0     3,097        ``release-1.1.rst``
+handshake ECO, enables gated        esu_eco2     cone       n/a    n/a    n/a     n/a       n/a   n/a          ``eco-link-handshake.rst``
+handshake ECO, fast path kept       esu_eco2     ECO        -0.112 n/a    +0.010  n/a       0     n/a          ``eco-link-handshake.rst``
+handshake ECO, patched and routed   esu_eco2     ECO        -0.494 n/a    +0.010  n/a       0     n/a          ``eco-link-handshake.rst``
+handshake ECO, repaired (PASS)      esu_eco2     sign-off   +0.078 0      +0.009  0         0     3,098        ``eco-link-handshake.rst``
+release 1.2, partition (PASS)       esu_beam     sign-off   +0.068 0      +0.011  0         0     3,809        ``release-1.2.rst``
+release 1.2, top 1.0 (PASS)         esu          sign-off   +0.081 0      +0.009  0         0     3,096        ``release-1.2.rst``
+release 1.2, ECO 1.1 (PASS)         esu_eco      sign-off   +0.081 0      +0.009  0         0     3,097        ``release-1.2.rst``
+release 1.2, ECO 1.2 (PASS)         esu_eco2     sign-off   +0.078 0      +0.009  0         0     3,098        ``release-1.2.rst``
+power revision, memory gates        esu_beam2    sign-off   +0.045 0      +0.007  0         0     3,868        ``power-revision.rst``
+power revision, command gate        esu_beam2    sign-off   +0.057 0      +0.011  0         0     3,824        ``power-revision.rst``
+power revision, inputs at pins      esu_beam2    sign-off   +0.046 0      +0.011  0         0     3,821        ``power-revision.rst``
+partitions swapped, inputs long     esu3         ECO        +0.063 n/a    +0.010  n/a       n/a   n/a          ``power-revision.rst``
+partitions swapped (PASS)           esu3         sign-off   +0.078 0      +0.009  0         0     3,098        ``power-revision.rst``
+release 1.3, partition 1.3 (PASS)   esu_beam2    sign-off   +0.046 0      +0.011  0         0     3,821        ``release-1.3.rst``
+release 1.3, top 1.3 (PASS)         esu3         sign-off   +0.078 0      +0.009  0         0     3,098        ``release-1.3.rst``
+respin, partition without spares    esu_beam3    sign-off   +0.046 0      +0.011  0         0     3,821        ``release-1.4-respin.rst``
+respin, top, link not yet changed   esu4         sign-off   +0.091 0      +0.010  0         0     3,069        ``release-1.4-respin.rst``
+respin, top spares in clock lane    esu4         final      +0.056 0      +0.010  0         n/a   n/a          ``release-1.4-respin.rst``
+respin, region rule on any overlap  esu4         placement  n/a    n/a    n/a     n/a       n/a   n/a          ``release-1.4-respin.rst``
+respin, partition (PASS)            esu_beam3    sign-off   +0.084 0      +0.010  0         0     3,868        ``release-1.4-respin.rst``
+respin, top (PASS)                  esu4         sign-off   +0.094 0      +0.008  0         0     3,218        ``release-1.4-respin.rst``
+release 1.4, partition 1.4 (PASS)   esu_beam3    sign-off   +0.084 0      +0.010  0         0     3,868        ``release-1.4.rst``
+release 1.4, top 1.4 (PASS)         esu4         sign-off   +0.094 0      +0.008  0         0     3,218        ``release-1.4.rst``
+grade, partition (PASS)             esu_beam_1g  sign-off   +0.062 0      +0.007  0         0     3,922        ``release-1.5-closure.rst``
+grade, top, flow unchanged          esu_1g       slack      -0.004 -0.010 n/a     n/a       n/a   n/a          ``release-1.5-closure.rst``
+grade, top, reference clock (PASS)  esu_1g       sign-off   +0.028 0      +0.008  0         0     3,170        ``release-1.5-closure.rst``
+release run 1.5, stopped on 1.4 F4  all 1.0-1.4  sign-off   n/a    n/a    n/a     n/a       n/a   n/a          ``release-1.5.rst``
+release run 1.5, whole (PASS)       all ten      sign-off   n/a    n/a    n/a     n/a       n/a   n/a          ``release-1.5.rst``
+release 1.5, partition (PASS)       esu_beam_1g  sign-off   +0.062 0      +0.007  0         0     3,922        ``release-1.5.rst``
+release 1.5, top (PASS)             esu_1g       sign-off   +0.028 0      +0.008  0         0     3,170        ``release-1.5.rst``
+metal ECO, taps by net name         esu4_metal   final      -0.082 -0.635 +0.008  n/a       0     n/a          ``release-1.6-eco.rst``
+metal ECO, strong taps, M2 to M7    esu4_metal   sign-off   +0.095 0      +0.008  0         0     3,218        ``release-1.6-eco.rst``
+metal ECO, strong taps, M2 to M7    esu_1g_metal sign-off   +0.028 0      +0.008  0         0     3,170        ``release-1.6-eco.rst``
+metal ECO, M2 to M4, small taps     esu4_metal   sign-off   +0.094 0      +0.008  0         0     3,218        ``release-1.6-eco.rst``
+metal ECO, M2 to M4, small taps     esu_1g_metal sign-off   +0.028 0      +0.008  0         0     3,170        ``release-1.6-eco.rst``
+=================================== ============ ========== ====== ====== ======= ========= ===== ============ ==============================
 
 Overflow at the top's global route is the count of over-full edges against
 the reduced capacity, all with free tracks; detailed routing closed clean.
