@@ -887,6 +887,37 @@ it, and fails at step 20 as in the three-step model. The proof took 90 to
 100 s alone. The task was added after the release run of ``b7f3017`` and was
 run on its own (``runs/release-1.5.rst``).
 
+Release 1.6
+-----------
+
+Release 1.6's copies (``build/eco6/src`` at 1.111 ns, ``build/eco7/src`` at
+1.0 ns) carry the loss-of-lock patches, and the patched model writes their
+cases again; the locked testbench is unchanged. Sign-off runs its twelve
+runs on both copies' RTL and on both ECO levels' synthesized and final
+netlists. The new tests of ``tests/lock_lost/`` each expect ``LOCK_LOST``
+set in at least one read, so each fails on release 1.5's RTL and on
+release 1.4's and 1.5's final netlists. The targets are those of
+``tests/lock_lost/lock_lost.mk``.
+
+========================================= ============================================================
+target                                    result
+========================================= ============================================================
+``lock-lost-1.4``, ``lock-lost-1g``       seven tests pass on each copy at its grade's clock
+``lock-lost-fail-1.5``                    each test fails on release 1.5's RTL, on bit 4 of a
+                                          ``TRACKER`` read; the directed bench also in a run with E = D
+``lock-lost-netlist-1.4``, ``-1g``        the seven tests pass on the final netlists of
+                                          ``esu4_metal`` and ``esu_1g_metal``
+``lock-lost-netlist-fail-1.4``,           each test fails on release 1.4's and 1.5's final netlists
+``-fail-1.5``
+========================================= ============================================================
+
+The directed bench ``coincide`` reaches a loss and a clear in one cycle
+(E = D) in one or two of about fourteen runs at each clock and fails when
+none does. The model's cases cannot time a clear to the cycle, so the
+back-to-back read of ``lock_lost_back_to_back`` rests on the model's
+schedule of the executor, and no test sweeps a core reset across the exact
+cycle in which ``LOCKED`` falls.
+
 Mutants
 -------
 
