@@ -167,6 +167,25 @@ power-groups``, which counts the used spares as ECO logic) moves
 (0.0024 mW in ``esu_1g_metal``), the clock tree draws 0.0004 mW more
 (0.0005 mW), and each total rises by 0.0005 mW.
 
+Release steps on the working build
+----------------------------------
+
+The release 1.6 part of ``make signoff RELEASE=1`` (the Makefile's lines from
+``eco6-source`` to the end of the ``signoff`` target) ran on the working
+build at ``8e46222``, 8 threads, in 41 minutes with exit 0: the copies, the
+loss-of-lock tests on the RTL, each level's stages (all up to date), both
+sign-offs at the release bars, the own checks of both levels and the tests
+on both ECO netlists::
+
+   SIGNOFF PASS esu4_metal: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS esu_1g_metal: 32 passed; not applicable: antenna, faults
+   gds_layers: PASS, no base layer changed, routing layers changed 11
+   equivalence: PASS (build/esu4_metal/equivalence_layout.v)
+   equivalence: PASS (build/esu_1g_metal/equivalence_layout.v)
+
+It is not the release run, which starts from a clean checkout with an empty
+build folder and rebuilds releases 1.0 to 1.5 first.
+
 Not checked
 -----------
 
