@@ -184,7 +184,10 @@ on both ECO netlists::
    equivalence: PASS (build/esu_1g_metal/equivalence_layout.v)
 
 It is not the release run, which starts from a clean checkout with an empty
-build folder and rebuilds releases 1.0 to 1.5 first.
+build folder and rebuilds releases 1.0 to 1.5 first. After it, ``make
+LEVEL=<level> all`` of the ten levels of releases 1.0 to 1.5 in the same build
+left their synthesized netlists and final DEF, netlists and GDS, 40 files,
+equal byte for byte to those of release 1.5's release run.
 
 Not checked
 -----------
