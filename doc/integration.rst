@@ -85,7 +85,9 @@ whose module and cell are still ``esu``, around eight copies of the partition
 * The link's bounds move with the clock ratio of 3.2. After ``core_rst_n``
   falls, ``scen_rx_ready`` can stay high for at most N = 15.6 ns, and the
   handshake completes within 131 ``core_clk`` cycles (131 ns) of the later
-  reset pin's rise, against 128 cycles (142.2 ns) at 900 MHz. After a core
+  reset pin's rise, against 128 cycles (142.2 ns) at 900 MHz. After a
+  scenario reset alone the bound counts from the end of the drain, once the
+  commands left in the command FIFO have been executed. After a core
   reset alone the ports reopen 112 to 115 cycles after the pin rises in the
   F4 sweep at 1.0 GHz (112 to 114 in the same sweep at 900 MHz). The minimum
   reset lengths stay four ``core_clk`` cycles (4.0 ns) and three ``scen_clk``
@@ -413,9 +415,11 @@ Clocks
 
 ``core_clk`` (900 MHz) clocks everything but the link's receiver and
 transmitter, which run on ``scen_clk`` (312.5 MHz). The two clocks are
-asynchronous, and no ratio between their frequencies is specified. The
-constraints set no clock groups. Each crossing (the link FIFOs' Gray
-pointers and words, and the request and acknowledge levels of the link
+asynchronous. The link works with either clock up to four times as fast as
+the other, the range of the handshake proof from release 1.4 on (three times
+in releases 1.2 and 1.3). N and the completion bound hold at the rated
+clocks. The constraints set no clock groups. Each crossing (the link FIFOs'
+Gray pointers and words, and the request and acknowledge levels of the link
 handshake) is instead bounded by one ``core_clk`` period, counted without
 clock latency, with its hold check cut. Any other path between the
 clocks would therefore appear as a failing synchronous path.

@@ -91,9 +91,11 @@ Every request gets exactly one response packet, in request order:
 
 Error codes: 1 unknown opcode, 2 word count does not match the opcode,
 3 beam or register address out of range, 4 response aborted by a core reset.
-A packet with error 1 or 2 is dropped up to its ``last`` and counted in
-``ERROR_COUNT``; error 3 is not counted. Reserved header bits are ignored and
-echoed in the response as received.
+A packet with several faults gets the lowest code. A packet with error 1 or 2
+is dropped up to its ``last`` and counted in ``ERROR_COUNT``; error 3 is not
+counted. ``ERROR_COUNT`` counts such a packet in its place in command order,
+so a ``STATUS_READ`` that follows it sees it counted. Reserved header bits
+are ignored and echoed in the response as received.
 
 Configuration registers
 -----------------------
@@ -136,8 +138,9 @@ Read by STATUS_READ.
 ======== ============== ==================================================
 address  name           fields
 ======== ============== ==================================================
-0x00     TRACKER        [0] LOCKED, [1] ACQUIRING, [2] STEP_LIMIT,
-                        [3] chirp active, [4] LOCK_LOST (from release 1.6)
+0x00     TRACKER        [0] LOCKED, [1] ACQUIRING (the loop is in
+                        ACQUIRE), [2] STEP_LIMIT, [3] chirp active,
+                        [4] LOCK_LOST (from release 1.6)
 0x01     BEAM_STATUS    status[3:0] of beam b in [4b+3:4b]
 0x02     ERROR_COUNT    [15:0], saturating
 0x03     IGNORED_COUNT  [15:0], saturating
@@ -168,6 +171,7 @@ Commit against chirp start and seeding
    swaps at once, and that chirp uses the new list. One that arrives during
    the eight-cycle seed read swaps in the cycle after it, and that chirp uses
    the old list. A commit never swaps during a read, so no chirp mixes lists.
+   In a chirp that reads no entry (a disabled beam), a commit swaps at once.
 
 List write against a pending commit
    A list write or commit to a beam that follows a commit to that beam is
@@ -185,6 +189,10 @@ Configuration write against read
    CLEAR as well. The executor takes the next command only once the cleared
    bits and counts have reached the status registers, so a STATUS_READ that
    follows a CLEAR returns them cleared unless a new event has set them again.
+
+Response against execution
+   A command's response leaves once the command has been executed (its words
+   sent to the partitions), after any hold.
 
 Chirp start against register writes
    Tracker registers (GAP_MIN, CHIRP_MIN, LOOP_GAIN, TRACK_CTRL) act from the
