@@ -610,7 +610,7 @@ early: $(RESULTS_DIR)/3_place.odb
 export CLOCK_PORTS ?= core_clk
 export MEMORY_MODELS = tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
 
-.PHONY: equivalence scan-flush reset-sim flat-timing flat-timing-fault floorplan-fault faults ci signoff
+.PHONY: equivalence scan-flush reset-sim flat-timing flat-timing-fault floorplan-fault faults ci ci-mutants ci-layout signoff
 
 equivalence: $(RESULTS_DIR)/3_place.odb
 	$(RUN_EQUIVALENCE) $(RESULTS_DIR)/equivalence $(RESULTS_DIR)/3_place.v
@@ -710,7 +710,13 @@ ci:
 	$(LEVEL_MAKE) LEVEL=esu_beam3 eco4-source
 	cd $(BUILD)/eco4/src && python3 -m unittest -q model.test_esu_model
 	$(SIGNOFF_RUN) signoff/esu_beam3.toml --only lock,design,bench --out $(BUILD)/signoff/ci-esu_beam3-function
+	$(LEVEL_MAKE) -j2 --output-sync=target ci-mutants ci-layout
+
+# the mutants of esu4 take about six minutes, so they run beside the layout steps
+ci-mutants:
 	$(SIGNOFF_RUN) signoff/esu4.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-esu4-function
+
+ci-layout:
 	$(LEVEL_MAKE) kit
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/memory_gate/memory_gate.mk lockstep-esu_beam3
 	$(CALLER_ENV) NUM_CORES=4 $(MAKE) -f tests/link_sweep/link_sweep.mk link-sweeps
