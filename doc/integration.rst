@@ -17,7 +17,8 @@ release runs (``runs/release-1.1.rst``, ``runs/release-1.2.rst``,
 ``runs/release-1.3.rst``, ``runs/release-1.4.rst``), and those of release 1.5
 from its release run (``runs/release-1.5.rst``), whose layouts equal those of
 its closure (``runs/release-1.5-closure.rst``). Figures of release 1.6 come
-from the runs recorded in ``runs/release-1.6-eco.rst``.
+from its release run (``runs/release-1.6.rst``), whose figures equal those
+of the runs recorded in ``runs/release-1.6-eco.rst``.
 Release 1.0's layouts equal those of the runs recorded in
 ``runs/signoff-final.rst``, whose figures are in ``runs/signoff.csv``. Pin
 places and sizes are read from the routed top (``build/esu/6_final.def``)

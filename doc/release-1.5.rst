@@ -103,7 +103,7 @@ Known limits
   +27.7 ps at sign-off and +15.8 ps in flat timing.
 * The handshake proof's safety task with free clocks up to a ratio of four,
   which covers 3.2, was added to ``prove-handshake-1.5`` after the release
-  run and has been run on its own only.
+  run. It passed in release 1.6's release run (``runs/release-1.6.rst``).
 * Power rests on the SRAM placeholder views, as in releases 1.3 and 1.4.
 * F4 of release 1.4's handshake proof gave no answer within 900 s in the
   first release run, at ``5489cdb``; its limit is now 2,400 s, and it took

@@ -30,7 +30,9 @@ spare gates and 2 spare flops of the top's west region, the flops stitched
 into scan chain 2 (M2). The floorplan check and the hand-off spare lists read
 the list of used spares (M1), and only the 27 nets that the patch touches
 were routed again, with every other net held (M3). Both levels give SIGNOFF
-PASS in the working build and pass every own check (``runs/release-1.6-eco.rst``).
+PASS at the release bars and pass every own check in the release run of
+``1db640c`` (``runs/release-1.6.rst``), which rebuilt releases 1.0 to 1.5
+with them.
 
 Mask layers
 -----------
@@ -82,8 +84,8 @@ its D, SI and SE are on one tie net.
 Figures
 -------
 
-From the working build (``runs/release-1.6-eco.rst``). Power and drop are
-estimates on the SRAM views.
+From the release run (``runs/release-1.6.rst``), whose figures equal those of
+``runs/release-1.6-eco.rst``. Power and drop are estimates on the SRAM views.
 
 ==================================== ==================== ====================
 figure                               ``esu4_metal``       ``esu_1g_metal``
@@ -101,8 +103,6 @@ beam output rate                     900.1 MS/s           1,000 MS/s
 Known limits
 ------------
 
-* The release run of all twelve configurations is still to be made; the
-  figures above come from the working build.
 * Twelve spare cells in five groups of the west region carry logic in each
   grade, so 638 remain for later ECOs.
 * Open items of releases 1.4 and 1.5 stand as listed in their release notes.

@@ -884,8 +884,9 @@ free4``), so that either clock may run up to four times as fast as the other
 and drift freely within that; it covers the ratio of 3.2, which the
 three-step model of earlier releases does not. Release 1.1's RTL must fail
 it, and fails at step 20 as in the three-step model. The proof took 90 to
-100 s alone. The task was added after the release run of ``b7f3017`` and was
-run on its own (``runs/release-1.5.rst``).
+100 s alone. The task was added after the release run of ``b7f3017``
+(``runs/release-1.5.rst``) and passed in that of ``1db640c`` in 74 s
+(``runs/release-1.6.rst``).
 
 Release 1.6
 -----------

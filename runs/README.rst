@@ -69,6 +69,9 @@ metal ECO, strong taps, M2 to M7    esu4_metal   sign-off   +0.095 0      +0.008
 metal ECO, strong taps, M2 to M7    esu_1g_metal sign-off   +0.028 0      +0.008  0         0     3,170        ``release-1.6-eco.rst``
 metal ECO, M2 to M4, small taps     esu4_metal   sign-off   +0.094 0      +0.008  0         0     3,218        ``release-1.6-eco.rst``
 metal ECO, M2 to M4, small taps     esu_1g_metal sign-off   +0.028 0      +0.008  0         0     3,170        ``release-1.6-eco.rst``
+release run 1.6, whole (PASS)       all twelve   sign-off   n/a    n/a    n/a     n/a       n/a   n/a          ``release-1.6.rst``
+release 1.6, 900 MHz top (PASS)     esu4_metal   sign-off   +0.094 0      +0.008  0         0     3,218        ``release-1.6.rst``
+release 1.6, 1.0 GHz top (PASS)     esu_1g_metal sign-off   +0.028 0      +0.008  0         0     3,170        ``release-1.6.rst``
 =================================== ============ ========== ====== ====== ======= ========= ===== ============ ==============================
 
 Overflow at the top's global route is the count of over-full edges against

@@ -183,9 +183,10 @@ on both ECO netlists::
    equivalence: PASS (build/esu4_metal/equivalence_layout.v)
    equivalence: PASS (build/esu_1g_metal/equivalence_layout.v)
 
-It is not the release run, which starts from a clean checkout with an empty
-build folder and rebuilds releases 1.0 to 1.5 first. After it, ``make
-LEVEL=<level> all`` of the ten levels of releases 1.0 to 1.5 in the same build
+It is not the release run (``runs/release-1.6.rst``), which starts from a
+clean checkout with an empty build folder and rebuilds releases 1.0 to 1.5
+first. After it, ``make LEVEL=<level> all`` of the ten levels of releases
+1.0 to 1.5 in the same build
 left their synthesized netlists and final DEF, netlists and GDS, 40 files,
 equal byte for byte to those of release 1.5's release run.
 
@@ -195,11 +196,9 @@ Not checked
 * The GDS comparison works on shapes and placements, not on merged
   geometry. It fails on any other change, so it cannot pass a base-layer
   change, but it names layers by the kit's layer map only.
-* The release run of all twelve configurations from a clean checkout is
-  still to be made.
 * Rebuilding ``esu4_metal`` from synthesis gave the same netlists, layout,
-  GDS and hand-off views byte for byte; ``esu_1g_metal`` was not rebuilt a
-  second time.
+  GDS and hand-off views byte for byte. ``esu_1g_metal`` was rebuilt only
+  by the release run, whose hand-off views and figures equal these.
 * The random patterns that find the difference can miss a change that needs
   many conditions at once; equivalence of the final netlist to the patched
   RTL is what proves the patch.
