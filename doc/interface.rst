@@ -138,8 +138,9 @@ Read by STATUS_READ.
 ======== ============== ==================================================
 address  name           fields
 ======== ============== ==================================================
-0x00     TRACKER        [0] LOCKED, [1] ACQUIRING (the loop is in
-                        ACQUIRE), [2] STEP_LIMIT, [3] chirp active,
+0x00     TRACKER        [0] LOCKED,
+                        [1] ACQUIRING (the loop is in ACQUIRE),
+                        [2] STEP_LIMIT, [3] chirp active,
                         [4] LOCK_LOST (from release 1.6)
 0x01     BEAM_STATUS    status[3:0] of beam b in [4b+3:4b]
 0x02     ERROR_COUNT    [15:0], saturating
